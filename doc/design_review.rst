@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it. They
+worked concrete cases through it by hand, in ordinary operation (OP), at limits, errors and
+resets (LIM), and against the area, timing and power budgets (BUD). A second review of the fixed
+plan worked the query lifecycle and the core reset again (R2). The plan was fixed as the
+table shows, and each row names the testbench run (``+test=`` name) or the flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - OP-1
+     - Query B opens while many reads of query A are still out. A batch boundary copies A's
+       last queue distance into B's threshold and B's good candidates are rejected. A
+       reused slot also starts from the previous query's final threshold.
+     - high
+     - The queue is tagged with its query, and a threshold is updated only from a queue
+       holding that query. A query starts from its slot's programmed threshold. The queue
+       is handed off when the query's in-flight count is zero.
+     - +test=query_changes, +test=slot_reuse
+   * - OP-2
+     - At 256 candidates a query, the table loads, the queue output and the backlog bring
+       the rate down to about 745 M/s against 848 M/s.
+     - medium
+     - An output buffer takes the queue's survivors, so insertion goes on during output.
+       Tables are loaded ahead, and the specification states the cost of a row loaded
+       during refinement.
+     - +test=workload (rate figure), +test=loads (loss from loads)
+   * - OP-3
+     - Two records with equal refined distances compete for the last place, and memory
+       timing decides which survives. A compare of raw bits puts negative distances last.
+     - medium
+     - Survivors are ordered by (ord(distance), index), where ord() puts negative values
+       first. An empty entry sorts after every survivor.
+     - +test=ties
+   * - OP-4
+     - The number of survivors per query is known only after synthesis, but the model and
+       testbench need it before.
+     - medium
+     - Not adopted as proposed, because the requirements accept a depth of 16 to 40. The
+       depth is read from the QUEUE_DEPTH register, and the model and testbench work at any
+       depth in that range.
+     - +test=workload (survivor count of every query)
+   * - LIM-1
+     - A query could end only with a tag change or an AHB command that is not ordered with
+       the candidates, so the last query never ends and an end command can pass the last
+       candidates.
+     - high
+     - ``cand_last`` ends a query in order. A tag change without it also ends the query
+       and sets a sticky flag. There is no AHB end command.
+     - +test=query_changes
+   * - LIM-2
+     - A release synchronizer on the fabric reset holds the slave in reset for the first
+       transfers after the reset ends, which then complete OKAY without being performed.
+     - high
+     - ``ahb_hresetn`` is the fabric domain's synchronous reset directly, because AHB
+       releases it on an ``hclk`` edge. It is timed as an AHB input.
+     - +test=resets, +test=ahb
+   * - LIM-3
+     - ``rst_n`` falls between two edges while the port registers keep ready and valid
+       high, so a candidate and a read request complete as the logic behind them resets. The
+       stale return then shifts the lane's metadata for every later record.
+     - medium
+     - The port ready and valid registers clear one register ahead of the rest of the core.
+       The memory controller drops the returns of reads accepted before ``rst_n`` rises
+       (see R2-1).
+     - +test=resets
+   * - LIM-4
+     - A core reset comes during an AHB write. The core performs the write after its reset while
+       the slave answers ERROR, and the master's retry performs it a second time.
+     - medium
+     - After its reset the core ignores a request that is already high until it has seen it
+       low. ERROR means that the access was not performed.
+     - +test=resets, +test=ahb
+   * - LIM-5
+     - A query load into slot 3 while records of slot 3 are being refined changes rows 15 to
+       19 in the middle of a record. A load with beat 5 writes a row of the next slot.
+     - medium
+     - A load to the slot of a live query is held. A load with an invalid slot, beat or
+       table is dropped and flagged.
+     - +test=loads
+   * - BUD-1
+     - An SRAM draws 2.6 W/mm2. Feed points sized on the 2 W/mm2 average give the engine
+       about 2.5% of drop, and 3.5% with the lane's 1.0%.
+     - medium
+     - The engine's grid is sized for 2.6 W/mm2 over the SRAM rows (feed pitch about
+       35 um, or wider M8 and M9 there).
+     - engine sign-off ir run
+   * - BUD-2
+     - The lane's own IR-drop run is fed at all its M5 straps, so it shows almost no drop.
+       The drop along the straps between M6 crossings appears at neither level.
+     - medium
+     - The lane's run is fed only where the engine's M6 straps cross its M5 straps.
+     - lane sign-off ir run
+   * - BUD-3
+     - Only the lane stages were balanced to the lane's insertion delay. Foot registers
+       clocked about 250 ps earlier need about 4,000 hold buffers at FF on the lower pair's
+       buses.
+     - medium
+     - Every engine register is balanced to the lane clock pin plus the lane's insertion
+       delay.
+     - flat timing at FF with hold buffers counted in the run record
+   * - BUD-4
+     - A 155 x 130 um lane outline gives 54% utilization, not 52%.
+     - low
+     - The lane is about 160 x 130 um (engine about 365 x 295 um). Both are derived again
+       from the first synthesis before the pin-order file is written.
+     - floorplan check script on the placed lane and engine
+   * - R2-1
+     - ``rst_n`` is asynchronous and every core register has a synchronous reset. A fall
+       close to an edge reaches some registers one edge before others, so "the first edge
+       after the fall" names no single edge.
+     - high
+     - ``rst_n`` passes a two-flop synchronizer on both edges, and the port controls clear
+       at its output. ``rst_n`` stays low for at least 4 cycles. The controller drops the
+       returns of every read accepted before ``rst_n`` rises.
+     - +test=resets
+   * - R2-2
+     - Query A ends with ``cand_last`` and query B opens on the same slot while A's reads
+       are out. The lanes and the queue cannot tell A's records from B's.
+     - high
+     - Each live query has a one-bit query identifier, stored with every read in the
+       lane's metadata RAM. The lanes select the threshold by it.
+     - +test=slot_reuse
+   * - R2-3
+     - Candidates of a third query arrive while the first still has reads out and the
+       second is open. There is no context for a third query.
+     - high
+     - A candidate that would open a third query is held, with ``cand_ready`` low, until
+       the oldest query has been handed off.
+     - +test=query_changes, +test=backpressure
+   * - R2-4
+     - Which candidates are rejected depends on when returns arrive, so no model can
+       predict the rejected set, and "batch" was not defined.
+     - medium
+     - A batch is BATCH_LENGTH candidates counted at the port. The rejected set is allowed
+       to depend on timing. The testbench takes it from the read requests that it sees and
+       checks that each rejection was justified by the query's final threshold.
+     - +test=workload, +test=backpressure
+   * - R2-5
+     - The queue is copied to the output buffer in one step while survivors are still
+       moving down the systolic chain, so a value between two entries is lost or copied
+       twice.
+     - high
+     - An end marker moves down the chain behind the last survivor and copies each entry
+       into the output buffer as it passes. The next query's survivors follow the marker.
+     - +test=query_changes, +test=backpressure

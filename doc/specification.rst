@@ -1,0 +1,492 @@
+=========================
+Weidena-RRE specification
+=========================
+
+Weidena-RRE refines product-quantization candidates inside a CXL vector-search memory
+expander. The GPU sends you candidates with a coarse distance. For each one the engine reads
+a 160-byte residual record from device memory, corrects the coarse distance with the
+record's ternary residual and the query's INT8 table, and returns the best candidates of
+each query in ascending order of refined distance. The residual format, five ternary digits
+packed in one byte, follows the FaTRQ reference (FaTRQ: Tiered Residual Quantization for LLM
+Vector Search in Far-Memory-Aware ANNS Systems), section III-C (multiplication-free
+encoding) and section III-D (compact FaTRQ code). Pruning against the k-th best distance of
+a top-K queue follows the SpANNS reference (SpANNS: Optimizing Approximate Nearest Neighbor
+Search for Sparse Vectors Using Near Memory Processing), section V-B (data flow, step 4) and
+section V-C (design details).
+
+The engine is built in ASAP7 for a 943 ps clock (1.06 GHz). The top level is ``engine``,
+which holds the spine and four instances of the hardened partition ``lane``
+(``u_lane0`` to ``u_lane3``). The ports and registers are given in the interface
+specification (doc/interface.rst).
+
+Data flow
+=========
+
+#. A candidate word enters at the south edge and is registered there. The intake checks its
+   tag, opens or ends queries, and compares its coarse distance with the sum of its query's
+   working threshold and the programmed margin. A candidate above that sum is rejected
+   before any read.
+#. Every other candidate gets a lane, chosen round robin over the lanes that have a free
+   metadata slot. Its index, query identifier and coarse distance are written into that
+   lane's metadata RAM, and one read request for five 32-byte beats is issued.
+#. The memory controller returns the five beats, in request order, on the return bus of
+   that lane. Each beat is registered at the south edge, passes one spine stage beside the
+   lane's pin group and enters the lane's return FIFO.
+#. For each beat the lane decodes 32 bytes into 160 ternary digits, reads one row of each
+   of its five query tables (1,280 bits) and adds the selected INT8 values. After the fifth
+   beat it applies the record's scale and offset and the coarse distance, and drops the
+   record if the result is above its query's working threshold.
+#. Survivors of the four lanes are merged into the sorted queue, one insertion a cycle.
+   At each batch boundary the queue's last entry can become its query's working threshold.
+#. When a query has ended and its last record is finished, its survivors move into the
+   output buffer and leave on the survivor port in ascending order, while the next query's
+   survivors enter the queue.
+
+Formats
+=======
+
+Words at the ports
+------------------
+
+=====================  =========================================================================
+Item                   Layout
+=====================  =========================================================================
+Candidate word         ``cand_data[27:0]`` record index, ``[31:28]`` query tag, ``[63:32]`` coarse distance (FP32). ``cand_last`` marks the last candidate of its query.
+Survivor word          ``surv_data[27:0]`` record index, ``[31:28]`` query tag, ``[63:32]`` refined distance (FP32). ``surv_last`` marks the last word of its query.
+Empty-query word       Distance ``0x7F800000`` (+infinity), the query's tag, index ``0xFFFFFFF``, with ``surv_last``.
+Read request address   ``rd_req_addr`` = RECORD_BASE + 5 x index, modulo 2^35, in 32-byte units.
+Read request tag       ``rd_req_tag`` = {lane[1:0], metadata slot[5:0]}. Every beat of the return carries it.
+Query load address     ``query_addr[9:6]`` slot (0 to 11), ``[5:3]`` beat (0 to 4), ``[2:0]`` table (0 to 4).
+=====================  =========================================================================
+
+A query tag is a slot number from 0 to 11. Tags 12 to 15 are invalid.
+
+Residual record
+---------------
+
+A record is five beats of 32 bytes. Byte j of beat b (bits ``[8j+7:8j]``) holds the
+ternary digits of dimensions 160b + 5j + i for i = 0 to 4, packed as the FaTRQ reference
+gives it in section III-D:
+
+   y = sum over i of 3^i x (t_i + 1), with t_i in {-1, 0, +1}
+
+so digit i is (y / 3^i) mod 3, less one. A vector has 768 dimensions, so 768 / 5 rounds up
+to 154 digit bytes, the same count that section V-C of the FaTRQ reference gives for a
+768-dimension vector.
+
+==========  ==============  ============================================================
+Beat        Bytes           Contents
+==========  ==============  ============================================================
+0 to 3      0 to 31         Digit bytes of dimensions 0 to 639.
+4           0 to 25         Digit bytes of dimensions 640 to 769. Dimensions 768 and 769 (digits 3 and 4 of byte 25) are padding and are not summed.
+4           26 to 27        Scale (FP16).
+4           28 to 29        Offset (FP16).
+4           30 to 31        Reserved, not read.
+==========  ==============  ============================================================
+
+The scale and offset take the place of the record's scalar metadata and the linear
+calibration of section III-E of the FaTRQ reference.
+
+Query tables
+------------
+
+Each lane holds five query tables, one per digit position. Row 5 x slot + b of table t
+holds, in byte j, the INT8 value (two's complement) of dimension 160b + 5j + t. A beat
+therefore reads the same row from all five tables, and table t meets digit t of every byte.
+Rows 60 to 63 are not used. A query occupies 25 rows (five tables by five beats), and 12
+queries fill a table.
+
+Arithmetic
+==========
+
+The lane computes the refined distance r from the coarse distance c, the record's digits
+and scalars, and the query's table. The model and the RTL agree bit for bit.
+
+Integer sum
+-----------
+
+S is the exact signed sum, over the 768 dimensions, of the table value times the digit
+(-1, 0 or +1). Its magnitude is at most 768 x 128 = 98,304, which is below 2^17, so S fits
+in 18 bits signed and converts to FP32 exactly. A digit byte above 242 in the summed range
+(beats 0 to 3, and bytes 0 to 25 of beat 4) adds nothing for all five of its digits and
+pulses the lane's digit error, which sets its lane's bit in STATUS. Bytes 26 to 31 of beat 4
+are not checked.
+
+Floating-point operations
+-------------------------
+
+Three FP32 operations are performed in this order:
+
+#. P = fp32(scale) x fp32(S)
+#. Q = P + fp32(offset)
+#. r = c + Q
+
+These rules hold for every operation, including the threshold-plus-margin sum at intake:
+
+* The FP16 scale and offset convert to FP32 exactly. An FP16 subnormal reads as a zero of
+  the same sign, and FP16 infinity and NaN become FP32 infinity and NaN.
+* An FP32 subnormal input (the coarse distance, a threshold, the margin) reads as a zero of
+  its sign.
+* Each result is rounded once, to nearest even, as if the exponent range were unbounded.
+  A rounded magnitude below 2^-126 is then replaced by a zero of the same sign (flush to
+  zero). A result that rounds up to exactly 2^-126 is kept. Overflow gives an infinity of
+  the result's sign.
+* An exact zero sum is +0, except (-0) + (-0), which is -0. The product of a zero and a
+  finite value is a zero whose sign is the exclusive OR of the operands' signs. fp32(S) of
+  S = 0 is +0.
+* inf - inf and 0 x inf give NaN. A NaN operand gives NaN. Every NaN result is the
+  canonical ``0x7FC00000``.
+
+A refined distance can be negative.
+
+Order of FP32 values
+--------------------
+
+Every compare of FP32 values in the engine (lane drop, intake rejection, sorted queue,
+output order, threshold update) uses the unsigned order of
+
+   ord(x) = x[31] ? ~x : (x | 0x80000000)
+
+so -0 sorts below +0, negative values below positive ones, and a NaN with sign 0 above
++infinity. A NaN with sign 1 sorts below -infinity.
+
+* A record is dropped in its lane when ord(r) > ord(working threshold of its query).
+* A candidate is rejected at intake when ord(c) > ord(threshold + margin), where the sum is
+  formed by the FP32 rules above from the query's working threshold and MARGIN.
+
+Survivor order
+--------------
+
+Survivors are ordered by the pair (ord(distance), index), so equal distances go out lowest
+index first. An empty entry of the queue holds (+infinity, ``0xFFFFFFF``) and is marked
+empty. An empty entry sorts after every occupied entry, even one holding the same pair or a
+NaN. A query sends min(QUEUE_DEPTH, number of its survivors) words. A query with no
+survivor sends the empty-query word alone.
+
+Query lifecycle
+===============
+
+Opening and ending queries
+--------------------------
+
+A query is opened by its first candidate and ends in order with the candidate stream. You
+end a query by setting ``cand_last`` on its last candidate. A candidate whose tag differs
+from the open query's also ends the open query (before that candidate), sets
+STATUS.query_switch and opens a new query with its own tag. A candidate with tag 12 to 15
+is dropped. It gets no read and is not counted in COUNT_CANDIDATES or in the batch, its
+``cand_last`` is ignored, and it sets STATUS.cand_tag.
+
+At most two queries are live, the open one and the finishing one (ended, with reads still
+out or survivors not yet handed off). Each live query has a context, which holds a one-bit
+query identifier (qid), its slot, a working threshold, an in-flight count and an ended
+flag. A new
+query takes the qid that is not in use. The qid travels with every read in the lane's
+metadata RAM, so that two successive queries on one slot are kept apart.
+
+A candidate that would open a third query is held at the intake, and ``cand_ready`` falls,
+until the oldest query has been handed to the output buffer.
+
+Thresholds
+----------
+
+A query opened on slot s starts with working threshold THRESHOLD[s], the programmed value
+(+infinity after reset), whatever an earlier query on s left. The intake keeps the sum of
+each live query's working threshold and MARGIN, and recomputes it when either changes.
+
+The batch is counted at the port. After every BATCH_LENGTH candidates with a valid tag
+(counted over all queries), the engine looks at the sorted queue. If the queue holds
+survivors of query q and its last entry is occupied, q's working threshold becomes that
+entry's distance. BATCH_LENGTH = 0 turns the update off. Because the queue fills as
+returns arrive, which candidates are rejected depends on the memory's timing. A working
+threshold never falls below the distance of the query's final last survivor, so every
+rejection can be checked once the query is out. It requires ord(c) > ord(T + MARGIN), where T is the
+distance of the query's last word if it sent QUEUE_DEPTH survivors, and THRESHOLD[s]
+otherwise. A testbench takes the rejected candidates from the read requests that it sees.
+
+Reads and refinement
+--------------------
+
+Every accepted candidate that is not rejected gets a read. Its lane is chosen round robin
+over the lanes with a free metadata slot, and the slots of a lane are used in order. The
+query's in-flight count goes up by one. A lane finds the working threshold of each record
+through the record's qid (``live_threshold0`` or ``live_threshold1``), and reads table row
+5 x slot + beat of that qid's slot.
+
+Merge, queue and hand-off
+-------------------------
+
+The sorted queue holds survivors of one query at a time, the oldest live one. A lane's
+survivors wait in a small FIFO in the spine. The merge takes one survivor a cycle, round
+robin over the lanes whose FIFO head belongs to the queue's query. A survivor of the other
+query waits at the head of its FIFO. The in-flight count of a query goes down when a
+dropped record is reported and when a survivor is inserted.
+
+The queue is a systolic chain. An entry compares the value passing down with its own, keeps
+the smaller and passes the larger on, so one insertion a cycle holds at any depth.
+
+The queue's query is handed off when it has ended, its in-flight count is zero, and the
+output buffer is free. An end marker then enters the chain behind the last survivor. As the
+marker passes entry k it copies the entry into output slot k and clears it, so the next
+query's survivors can follow the marker directly. The queue then belongs to the next query
+and the old query's context is free. The output buffer sends its occupied entries in
+ascending order, one word a cycle, with ``surv_last`` on the last word, and becomes free
+after that word is taken.
+
+Query loads
+===========
+
+A query load writes row 5 x ``query_addr[9:6]`` + ``query_addr[5:3]`` of table
+``query_addr[2:0]`` in all four lanes in the same cycle. Load a query's 25 rows before you
+send its first candidate.
+
+* A load to the slot of a live query is held, and ``query_ready`` falls, until that query
+  has been handed off. Loads behind it wait too.
+* A load with slot 12 or above, beat 5 or above, or table 5 or above is taken at the port,
+  writes nothing and sets STATUS.load_invalid.
+* A table write takes the table's only port for one cycle. The lane pops no return beat in
+  that cycle, so the refinement of every lane waits one cycle for each row loaded while it
+  runs.
+
+Resets
+======
+
+The two clock domains have their own resets and can be reset alone.
+
+Core reset
+----------
+
+``rst_n`` is asynchronous to ``clk``. Both its edges pass through a two-flop synchronizer,
+and no register of the core has an asynchronous reset. The synchronizer output clears every
+south-edge ready and outgoing valid register (``cand_ready``, ``query_ready``,
+``rd_ret0_ready`` to ``rd_ret3_ready``, ``rd_req_valid``, ``surv_valid``). One register
+later the rest of the spine is reset, and each lane registers that reset again at its
+boundary. Let F be the first edge at which the synchronizer's first flop samples ``rst_n``
+low, the first or the second edge after the fall. The port controls clear at edge F + 2, the
+spine is in reset from edge F + 3 and each lane from edge F + 4. The ports therefore stop
+transfers one edge before the logic behind them is in reset, and no port takes a transfer
+while that logic is in reset. Hold ``rst_n`` low for at least 4 ``clk`` cycles.
+
+A core reset clears the whole core domain, configuration and counters included, and every
+query, read and survivor in flight is lost. The memory controller must drop the returns of
+every read request that it accepted before ``rst_n`` rises. After ``rst_n`` rises, ready
+and valid stay low until the synchronizer releases (two or three edges later), and the core
+takes a transfer from the first cycle in which a port shows ready again. The interface
+specification gives the transfers at each edge.
+
+Fabric reset
+------------
+
+``ahb_hresetn`` is released by the AHB fabric on an ``hclk`` edge, so the ``hclk`` domain
+uses it directly as its synchronous reset. A fabric reset alone ends the AHB transfer in
+progress and changes nothing in the core domain. The first transfer after it is performed
+normally.
+
+AHB transfers across a reset
+----------------------------
+
+Core registers are reached from ``hclk`` through a four-phase handshake. An ERROR response
+means that the access was not performed. A transfer during a core reset, or one whose
+acknowledge has not arrived when the core reset is seen on the ``hclk`` side, ends with
+ERROR. After its reset the core ignores a request that is already high until it has seen it
+low, so an access is never performed twice. After a fabric reset the ``hclk`` side raises a
+new request only after it has seen the acknowledge low for 4 ``hclk`` cycles in a row, so a
+stale acknowledge is never taken for a new one.
+
+Clocks, modes and test
+======================
+
+======  ======  ==================  ===============  ==============================================
+Clock   Port    Functional period   Shift period     Domain
+======  ======  ==================  ===============  ==============================================
+Core    clk     0.943 ns            10 ns            Everything but the AHB slave.
+Fabric  hclk    2.5 ns              10 ns            AHB slave and its half of the handshake. Asynchronous to ``clk``.
+======  ======  ==================  ===============  ==============================================
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1,
+``test_mode`` = 1). The clock uncertainty is 28 ps for setup and 8 ps for hold in both
+modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+
+The design is full scan. Each chain holds at most about 1,000 flops of one clock domain. A
+lane has eight chains, which end at its own scan ports. The spine has eleven ``clk`` chains
+and one ``hclk`` chain. Every clock gate is the kit's integrated clock gate behind a
+wrapper, with ``test_mode`` on its test-enable pin, so every gated register shifts in test.
+``test_mode`` also bypasses the reset synchronizer, so the core reset follows ``rst_n``
+directly in test.
+
+Floorplan
+=========
+
+The lanes are placed as two mirrored pairs around a vertical spine. Lanes 0 and 2 sit west
+of it in R0, and lanes 1 and 3 east of it in MY, with lanes 0 and 1 in the lower pair. The channel
+between the lower and upper lane of each side is at most 10 um wide and holds no logic.
+
+A lane, in its R0 frame, has its pins on the east edge, towards the spine. Its SRAMs form
+two rows. The north row holds table 0 (MY) and table 1 (R0) facing a shared vertical
+channel, and table 2 (MY) facing east. The south row holds tables 3 and 4 around a second
+channel, and the metadata RAM facing east. A horizontal band between the rows carries the
+digits and the query-load data from the east region, where the return FIFO, the decoders,
+the accumulation and the finish logic sit. The adder slice of each table is placed in the
+channel at its pin edge. The SRAM pins are all on one edge, on M4, and leave room for hold
+buffers.
+
+The engine's foot band runs along the south edge under the lanes. It holds the port
+registers and the reorder of the interleaved return bits, which cross there, and the AHB
+slave at its west end by its pins. The spine holds the intake, the threshold table and the
+request path near the foot, the merge and sorted queue in the middle, and the stages for
+the upper pair further north.
+
+Signal routing uses M1 to M5 in the lane and M1 to M7 in the engine, whose M6 and M7 pass
+over the lanes. M8 and M9 carry power.
+
+Clock tree
+----------
+
+``clk`` enters at the spine foot. The engine's tree reaches the four lane clock pins over
+matched routes. Every register of the engine (foot, intake, merge and lane stages) is
+balanced to the lane clock pin plus the lane's own insertion delay, taken from the lane's
+timing views, to avoid hold buffers on the buses between the spine and the lanes. Inside the
+lane the SRAMs hang on the register tree. The port budgets count from the mean clock
+arrival at the port registers, so the later clock of the balanced port registers does not
+shorten them, and the port registers must stay close to that mean.
+
+Power grid
+----------
+
+The lane's grid uses M1 and M2 rails and M5 straps over the whole lane, which also reach the
+SRAMs' M4 supply pins. The lane's supply pins are those M5 straps. The engine adds M6 and M7
+straps, joins the lanes' M5 straps where they cross, and carries an M8 and M9 mesh fed at
+points that stand for the parent die's bumps. The lane's own IR-drop run takes its supply
+only where the engine's M6 straps cross its M5 straps, so the drop along the M5 straps is
+counted at the lane level.
+
+Sizes and margins
+=================
+
+These figures are derived from the plan's estimates. The first synthesis replaces the cell
+areas, and the outlines are derived again from it before the pin-order file is written.
+
+Lane outline
+------------
+
+The first estimate takes 0.12 um2 a cell. The macros are five fakeram7_64x256 of
+33.25 x 46.8 um (1,556 um2 each) and one fakeregfile_64x64 of 8.36 x 28.0 um (234 um2).
+
+   (24,000 x 0.12 + 5 x 1,556 + 234) um2 / 0.52 = (2,880 + 8,015) / 0.52 = 20,950 um2
+
+The lane is about 160 x 130 um (20,800 um2, 52.4% utilization). Utilization is the cell
+area plus the macro area over the core area, as the flow computes it. A 155 x 130 um
+outline would give 54%.
+
+Engine outline
+--------------
+
+The width is two lanes and the spine, 160 + 40 + 160 = 360 um. The height is the foot band,
+two lanes and the channel, 20 + 130 + 10 + 130 = 290 um. With a boundary of about 2.5 um
+on each side and 5 um along the north edge, the engine is about 365 x 295 um (107,700 um2),
+a ratio of 1.24 with the long side south. The spine's own cells (16,000 x 0.12 = 1,920 um2)
+would need only 3,700 um2 at 52%, so the engine's outline is set by the lanes, the channel
+and the wiring of the spine and foot, not by its cells. Over the whole outline the cells and
+macros fill (112,000 x 0.12 + 4 x 8,015) / 107,700 = 42%.
+
+The south edge carries 1,513 pins. The return group (1,064 pins) is centred on the spine,
+with ``clk`` and ``rst_n`` at its middle, and the other 447 pins follow east of it. East of
+the spine's centreline there are then 1 + 532 + 447 = 980 pins in 182.5 um, so the pitch can
+be at most 0.186 um, almost four M5 tracks of 48 nm. The west edge carries 178 pins over
+295 um.
+
+Rate
+----
+
+Each lane refines one record every five cycles, one beat a cycle:
+
+   4 lanes x 1 record / 5 cycles = 0.8 records a cycle
+   0.8 x 1 / 943 ps = 848 M records/s
+   848 M/s x 160 B = 4 x 32 B / 943 ps = 135.7 GB/s of returns
+
+The return buses deliver exactly the lanes' rate, so a lane cycle that is lost is never
+made up. The intake takes one candidate and issues one read request a cycle, so it does not
+limit the rate. The output buffer lets insertion go on while the previous query is sent.
+
+Cost of query loads during refinement
+-------------------------------------
+
+A row loaded while refinement runs stops every lane for one cycle, which costs
+4 lanes x 1/5 record = 0.8 record of throughput. A whole query (25 rows) costs 25 cycles,
+or 20 records. With 256 candidates a query and every query's tables loaded during
+refinement, a query takes 256 / 0.8 + 25 = 345 cycles instead of 320, and the rate falls by
+7.2% to 787 M/s. Loads made while the lanes are idle cost nothing.
+
+Credit loop and return FIFO
+---------------------------
+
+The memory controller allows at most four cycles from the south-edge port register to a
+lane's input register. The engine uses two, from the port register in the foot band to
+one spine stage beside the lane's pin group, and from there to the lane's input register.
+
+The ready round trip is the lane's ``ret_ready`` register, the spine stage and the foot
+register that drives ``rd_retN_ready``. When the lane's register falls at edge n, the port
+still shows ready for the transfers at edges n + 1 and n + 2, and three beats are already in
+the foot, spine-stage and lane input registers. Up to five more beats therefore reach the
+FIFO, at edges n + 1 to n + 5. The lane must hold ``ret_ready`` low unless at least five
+entries will be free after the edge (counting the write and the pop of that edge). The
+FIFO has 8 entries, five for the round trip and three so that ``ret_ready`` stays high
+through two or three stalled cycles (table writes) and the return bus keeps its full rate.
+
+Port budgets of the engine
+--------------------------
+
+The outside delays are the plan's, on the 943 ps clock less 28 ps of setup uncertainty:
+
+==========================  ===============  =====================================================
+Ports                       Outside delay    Left inside the engine
+==========================  ===============  =====================================================
+Read requests and returns   380 ps           943 - 28 - 380 = 535 ps
+Candidate, query, survivor  470 ps           943 - 28 - 470 = 445 ps
+AHB-Lite (on hclk)          1,100 ps         2,500 - 28 - 1,100 = 1,372 ps
+Scan (shift, 10 ns)         3,000 ps         10,000 - 28 - 3,000 = 6,972 ps
+==========================  ===============  =====================================================
+
+The inside share covers a port buffer, the wire to or from the port register in the foot
+band, and the register's setup or clock-to-output. Every ready and valid output comes from
+a register. An input ready (``rd_req_ready``, ``surv_ready``) may feed the load enable of
+its output registers directly, because 535 ps and 445 ps leave room for a buffer tree over
+about 70 flops. The candidate and query ports take their data into a two-entry buffer, so
+``cand_ready`` and ``query_ready`` can also come from registers. The minimum outside delay
+is 0 for every port.
+
+Port budgets of the lane pin groups
+-----------------------------------
+
+Every lane input comes from a spine stage register placed beside the lane's pin group, and
+every lane output goes to such a register. The spine's share of each of these paths is
+400 ps (its register's clock-to-output and the wire, or the wire and its register's setup).
+The lane keeps 943 - 28 - 400 = 515 ps for its own side, which is only the wire and buffer
+between its pin and its boundary register, because every lane input is registered before
+any logic and every lane output comes from a register. The lane's constraints therefore set
+an input and output delay of 400 ps (minimum 0) on ``clk`` for every signal port.
+
+=====================  ================================================================
+Lane pin group         Ports (400 ps spine share, minimum 0, on ``clk``)
+=====================  ================================================================
+Returns                ret_valid, ret_data, ret_tag, ret_ready
+Metadata               meta_write, meta_slot, meta_index, meta_qid, meta_coarse, meta_release
+Table load             table_write, table_select, table_row, table_data
+Live queries           live_slot0, live_slot1, live_threshold0, live_threshold1, hold
+Results and errors     done_valid, done_survive, done_qid, done_index, done_distance, error_digit, error_tag
+Reset and test         reset_in, test_mode, scan_en, scan_in, scan_out
+=====================  ================================================================
+
+IR drop and power density
+-------------------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops
+add. The lane gets 1.0% (7 mV at 0.7 V) and the engine's grid 2.0% (14 mV). The power
+figures are estimates from abstract models, 4 mW for each 64x256 SRAM and 2 mW for each
+64x64 register file. An SRAM draws
+
+   4 mW / 1,556 um2 = 2.6 W/mm2
+
+which is above the 2 W/mm2 average. The drop of a mesh grows with the current density and
+with the square of its feed pitch. Feed points sized on the average would give the engine
+about 2.5%. The pitch has to shrink by the square root of 2.0 / 2.5 (0.89) over the SRAM
+rows, to about 35 um, or M8 and M9 must be widened there.
