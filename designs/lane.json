@@ -1,0 +1,94 @@
+{
+  "top": "lane",
+  "files": [
+    "rtl/rre_pkg.sv",
+    "rtl/rre_clock_gate.sv",
+    "rtl/rre_query_table.sv",
+    "rtl/rre_metadata_ram.sv",
+    "rtl/rre_fp32_add.sv",
+    "rtl/lane_return_fifo.sv",
+    "rtl/lane_beat_control.sv",
+    "rtl/lane_byte_decode.sv",
+    "rtl/lane_decode.sv",
+    "rtl/lane_slice.sv",
+    "rtl/lane_accumulate.sv",
+    "rtl/lane_scale_multiply.sv",
+    "rtl/lane_finish.sv",
+    "rtl/lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "reset_in",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "engine_tb",
+    "files": [
+      "rtl/rre_sync.sv",
+      "rtl/rre_reset_sync.sv",
+      "rtl/engine_skid_buffer.sv",
+      "rtl/engine_foot.sv",
+      "rtl/engine_intake.sv",
+      "rtl/engine_query_load.sv",
+      "rtl/engine_threshold_table.sv",
+      "rtl/engine_lane_stage.sv",
+      "rtl/engine_survivor_fifo.sv",
+      "rtl/engine_merge.sv",
+      "rtl/engine_queue_entry.sv",
+      "rtl/engine_sorted_queue.sv",
+      "rtl/engine_output_buffer.sv",
+      "rtl/engine_registers.sv",
+      "rtl/engine_ahb_slave.sv",
+      "rtl/engine.sv",
+      "tb/bench_pkg.sv",
+      "tb/bench_ahb_master.sv",
+      "tb/bench_memory.sv",
+      "tb/engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=query_changes",
+      "+test=slot_reuse",
+      "+test=loads",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=ties",
+      "+test=ahb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rre_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

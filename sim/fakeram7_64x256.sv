@@ -1,0 +1,21 @@
+// Behavioural model of the 64x256 single-port SRAM
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [0:63];
+
+  // Write replaces the word; read data holds while not reading
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
