@@ -1,0 +1,24 @@
+# Tool commands
+
+# Placement and routing
+export OPENROAD_EXE := $(shell command -v laypnr)
+
+# Synthesis
+SYNTHESIS := gatesyn
+SYNTHESIS_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))synth.tcl
+
+# Equivalence
+EQUIVALENCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/equivalence.sh
+
+# Run synthesis inside the flow's make, which exports the level's settings
+.PHONY: do-synthesis
+do-synthesis:
+	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/stages
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) 2>&1 | tee $(LOG_DIR)/1_1_synthesis.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Prove a saved stage's netlist equal to the RTL
+.PHONY: do-equivalence
+do-equivalence:
+	FLOW_DIR=$(FLOW_DIR) EQUIVALENCE_DIR=$(WORK_HOME)/equivalence $(EQUIVALENCE)
