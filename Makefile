@@ -1,0 +1,177 @@
+# Weidena-RRE build
+include tools/tools.mk
+
+BUILD := build
+THREADS ?= 8
+
+# The flow's make for one level
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  FLOW_VARIANT=base NUM_CORES=$(THREADS) $(2)
+
+# Refresh a checksum only when the content of its inputs changed, so a stage that
+# depends on it is redone only then
+define checksum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all: lane-place engine-place
+
+# Lane sources and settings
+LANE := $(BUILD)/lane
+LANE_RESULTS := $(LANE)/results/asap7/lane/base
+LANE_RTL ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/rre_*.sv)) $(wildcard rtl/lane*.sv)
+LANE_FLOW = $(call flow,lane,VERILOG_FILES="$(abspath $(LANE_RTL))" $(1))
+LANE_SETTINGS := flow/lane/config.mk flow/common/stages.mk tools/tools.mk
+
+# Lane synthesis
+$(LANE)/synth.sum: $(LANE_RTL) constraints/lane_func.sdc tools/synth.tcl $(LANE_SETTINGS) FORCE
+	$(checksum)
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE)/synth.sum
+	$(call LANE_FLOW,do-synthesis do-1_synth)
+	mkdir -p $(LANE)/synth
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE)/synth/lane.v
+
+$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc: $(LANE_RESULTS)/1_synth.odb ;
+
+.PHONY: lane-synth
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+
+# Lane floorplan: outline, pins, memories, scan swap, taps and grid
+LANE_FLOORPLAN := flow/lane/outline.tcl flow/lane/pins.tcl flow/lane/macros.tcl flow/lane/post_floorplan.tcl \
+  flow/lane/pdn.tcl flow/lane/post_pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
+
+$(LANE)/floorplan.sum: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FLOORPLAN) $(LANE_SETTINGS) FORCE | $(LANE_RESULTS)/1_synth.odb
+	$(checksum)
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE)/floorplan.sum
+	$(call LANE_FLOW,do-outline do-floorplan-own)
+
+$(LANE_RESULTS)/2_floorplan.sdc: $(LANE_RESULTS)/2_floorplan.odb ;
+
+.PHONY: lane-floorplan
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+# Lane placement and its timing
+$(LANE)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl $(LANE_SETTINGS) FORCE
+	$(checksum)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE)/place.sum
+	$(call LANE_FLOW,do-place-own)
+	$(call LANE_FLOW,do-timing TIMING_STAGE=3_place)
+
+.PHONY: lane-place
+lane-place: $(LANE_RESULTS)/3_place.odb
+
+# Lane abstract: LEF and one timing view a corner, from constraints without the drivers,
+# whose delay the views would otherwise count into every arc
+LANE_VIEWS := $(LANE)/views
+
+$(LANE_VIEWS)/lane_views.sdc: constraints/lane_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(LANE)/views.sum: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/lane_views.sdc flow/lane/views.tcl FORCE
+	$(checksum)
+
+$(LANE_VIEWS)/lane.lef: $(LANE)/views.sum
+	$(call LANE_FLOW,do-views VIEW_STAGE=3_place VIEW_SDC=$(CURDIR)/$(LANE_VIEWS)/lane_views.sdc VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS))
+
+$(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typical.lib: $(LANE_VIEWS)/lane.lef ;
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)/lane.lef
+
+# Engine sources and settings
+ENGINE := $(BUILD)/engine
+ENGINE_RESULTS := $(ENGINE)/results/asap7/engine/base
+ENGINE_RTL ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv))
+ENGINE_FLOW = $(call flow,engine,VERILOG_FILES="$(abspath $(ENGINE_RTL))" LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(1))
+ENGINE_SETTINGS := flow/engine/config.mk flow/common/stages.mk tools/tools.mk
+ENGINE_FLOORPLAN := flow/engine/outline.tcl flow/engine/pins.tcl flow/engine/macros.tcl \
+  flow/engine/post_floorplan.tcl flow/engine/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
+
+# Engine synthesis, with the lanes as cells of their abstract
+$(ENGINE)/synth.sum: $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
+    $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE)/synth.sum
+	$(call ENGINE_FLOW,do-synthesis do-1_synth)
+	mkdir -p $(ENGINE)/synth
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE)/synth/engine.v
+
+$(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_RESULTS)/1_synth.odb ;
+
+.PHONY: engine-synth
+engine-synth: $(ENGINE_RESULTS)/1_synth.odb
+
+# Engine floorplan: outline, pins and pin-order file, lanes, scan swap, taps and grid
+$(ENGINE)/floorplan.sum: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_FLOORPLAN) \
+    $(ENGINE_SETTINGS) FORCE | $(ENGINE_RESULTS)/1_synth.odb
+	$(checksum)
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE)/floorplan.sum
+	$(call ENGINE_FLOW,do-outline do-floorplan-own)
+
+$(ENGINE_RESULTS)/2_floorplan.sdc: $(ENGINE_RESULTS)/2_floorplan.odb ;
+
+.PHONY: engine-floorplan
+engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
+
+# Engine placement and its timing
+$(ENGINE)/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl $(ENGINE_SETTINGS) FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE)/place.sum
+	$(call ENGINE_FLOW,do-place-own)
+	$(call ENGINE_FLOW,do-timing TIMING_STAGE=3_place)
+
+.PHONY: engine-place
+engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+# Early sign-off: constraints and taps of the placed layouts
+EARLY_DEFS := $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
+
+$(LANE_RESULTS)/3_place.def: $(LANE_RESULTS)/3_place.odb
+	$(call LANE_FLOW,do-def DEF_STAGE=3_place)
+
+$(ENGINE_RESULTS)/3_place.def: $(ENGINE_RESULTS)/3_place.odb
+	$(call ENGINE_FLOW,do-def DEF_STAGE=3_place)
+
+.PHONY: early early-lane early-engine
+early: early-lane early-engine
+
+early-lane: $(LANE_RESULTS)/3_place.def
+	signoff run signoff/lane.toml -j $(THREADS) --early $<
+
+early-engine: $(ENGINE_RESULTS)/3_place.def
+	signoff run signoff/engine.toml -j $(THREADS) --early $<
+
+# Equivalence of the lane's placed netlist with the RTL
+.PHONY: equiv-lane
+equiv-lane: $(LANE_RESULTS)/3_place.odb
+	$(call LANE_FLOW,do-equivalence EQUIVALENCE_STAGE=3_place EQUIVALENCE_CLOCKS="'clk'" EQUIVALENCE_BUDGET=900)
+
+# Floorplan and scan targets of both placed levels
+CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-engine check-floorplan-bad
+check-floorplan: check-floorplan-lane check-floorplan-engine
+
+check-floorplan-lane: $(LANE_RESULTS)/3_place.odb
+	$(call CHECK_FLOORPLAN,lane,$<,flow/lane/config.mk)
+
+check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb
+	$(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
+
+# Show the check failing on settings that break the lane's routing layers
+check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
+	! $(call CHECK_FLOORPLAN,lane,$<,tests/cases/floorplan_bad_lane.mk)

@@ -1,0 +1,6 @@
+# Lane constraints by mode
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+source constraints/lane_$mode.sdc

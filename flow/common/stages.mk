@@ -1,0 +1,37 @@
+# Own steps, run inside the flow's make with the level's settings
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Outline from the synthesized netlist
+.PHONY: do-outline
+do-outline:
+	OUTLINE_FILE=$(WORK_HOME)/outline.mk $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/outline.tcl 2>&1 | tee $(LOG_DIR)/2_0_outline.log
+
+# Macro placement happens in the floorplan's own hook, so the macro step only copies
+.PHONY: do-floorplan-own
+do-floorplan-own:
+	$(UNSET_AND_MAKE) do-2_1_floorplan
+	cp $(RESULTS_DIR)/2_1_floorplan.odb $(RESULTS_DIR)/2_2_floorplan_macro.odb
+	$(UNSET_AND_MAKE) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement through detailed placement
+.PHONY: do-place-own
+do-place-own:
+	$(UNSET_AND_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing of a saved stage at both corners
+.PHONY: do-timing
+do-timing:
+	TIMING_STAGE=$(TIMING_STAGE) $(OPENROAD_CMD) $(FLOW_DIR)/common/timing.tcl 2>&1 | tee $(REPORTS_DIR)/$(TIMING_STAGE)_timing.rpt
+
+# DEF of a saved stage, for the early sign-off run
+.PHONY: do-def
+do-def:
+	DEF_STAGE=$(DEF_STAGE) $(OPENROAD_CMD) $(FLOW_DIR)/common/write_def.tcl 2>&1 | tee $(LOG_DIR)/$(DEF_STAGE)_def.log
+
+# Abstract views, one corner a session
+.PHONY: do-views
+do-views:
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIB_FILES)" $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log
+	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIB_FILES)" $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/views.tcl 2>&1 | tee $(LOG_DIR)/views_fast.log
+	VIEW_CORNER=typical VIEW_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/views.tcl 2>&1 | tee $(LOG_DIR)/views_typical.log

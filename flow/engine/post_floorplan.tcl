@@ -1,0 +1,4 @@
+# Engine floorplan hooks
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source [file join $flow_dir engine macros.tcl]
+source [file join $flow_dir common scan_swap.tcl]

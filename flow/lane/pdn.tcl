@@ -1,0 +1,21 @@
+# Lane power grid
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails and M5 straps over the whole lane
+# The M5 straps are also the lane's supply pins, where the engine's M6 straps land.
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+
+# Memories
+# The straps cross each memory's horizontal M4 supply pins and drop vias onto them.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M5}
