@@ -25,6 +25,7 @@
     "rtl/engine_lane_stage.sv",
     "rtl/engine_survivor_fifo.sv",
     "rtl/engine_merge.sv",
+    "rtl/engine_key_compare.sv",
     "rtl/engine_queue_entry.sv",
     "rtl/engine_sorted_queue.sv",
     "rtl/engine_output_buffer.sv",
