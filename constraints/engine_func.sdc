@@ -52,6 +52,23 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
+# Scan ports carry no data in this mode, and take the host ports' budget on their
+# chain's clock
+set core_scan_inputs [get_ports {scan_in[*]}]
+set core_scan_outputs [get_ports {scan_out[*]}]
+set fabric_scan_inputs [get_ports {scan_in[43]}]
+set fabric_scan_outputs [get_ports {scan_out[43]}]
+set core_scan_inputs [delete_from_list $core_scan_inputs $fabric_scan_inputs]
+set core_scan_outputs [delete_from_list $core_scan_outputs $fabric_scan_outputs]
+set_input_delay {*}$core -max 470 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 470 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 1100 $fabric_scan_inputs
+set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric -max 1100 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
+
 # Core reset
 set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted without a timing relation to clk and reaches only the first stage of

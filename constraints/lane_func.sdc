@@ -27,8 +27,8 @@ set_load 5 [all_outputs]
 
 # Spine stage budgets
 set core [at_mean_arrival clk]
-set signal_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode scan_in[*]}]]
-set signal_outputs [delete_from_list [all_outputs] [get_ports {scan_out[*]}]]
+set signal_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
+set signal_outputs [all_outputs]
 set_input_delay {*}$core -max 400 $signal_inputs
 set_input_delay {*}$core -min 0 $signal_inputs
 set_output_delay {*}$core -max 400 $signal_outputs
