@@ -190,8 +190,16 @@ Thresholds
 ----------
 
 A query opened on slot s starts with working threshold THRESHOLD[s], the programmed value
-(+infinity after reset), whatever an earlier query on s left. The intake keeps the sum of
-each live query's working threshold and MARGIN, and recomputes it when either changes.
+(+infinity after reset), whatever an earlier query on s left. The threshold table keeps the
+sum THRESHOLD[s] + MARGIN of every slot and the sum of each live query's working threshold
+and MARGIN, refreshing them in turn with one FP32 adder (14 sums, one a cycle). The
+candidate that opens a query is compared with its slot's sum, and the query's working sum
+copies that sum on the same edge, so the programmed threshold applies from the first
+candidate. A write of THRESHOLD or MARGIN is acknowledged on the AHB only after every sum
+has been refreshed with the new value (18 core cycles), so every candidate taken at the
+port after the write's response sees it. A working sum that follows a batch update lags it
+by at most 17 cycles, and until then the larger, older sum applies, which can only reject
+fewer candidates.
 
 The batch is counted at the port. After every BATCH_LENGTH candidates with a valid tag
 (counted over all queries), the engine looks at the sorted queue. If the queue holds
@@ -362,8 +370,9 @@ counted at the lane level.
 Sizes and margins
 =================
 
-These figures are derived from the plan's estimates. The first synthesis replaces the cell
-areas, and the outlines are derived again from it before the pin-order file is written.
+The first figures below are derived from the plan's estimates. The first synthesis
+through the flow then replaced the cell areas, and the outlines and the queue depth were
+derived again from it (see "Measured at the first synthesis" below).
 
 Lane outline
 ------------
@@ -393,6 +402,33 @@ with ``clk`` and ``rst_n`` at its middle, and the other 447 pins follow east of 
 the spine's centreline there are then 1 + 532 + 447 = 980 pins in 182.5 um, so the pitch can
 be at most 0.186 um, almost four M5 tracks of 48 nm. The west edge carries 178 pins over
 295 um.
+
+Measured at the first synthesis
+-------------------------------
+
+The first synthesis through the flow, at the slow corner with scan-ready flops and the
+clock gates kept, gave these counts. The queue depth is the one that brings the engine
+nearest the planned 112,000 cells.
+
+=============================  ==========  ==========================================
+Item                           Planned     Measured
+=============================  ==========  ==========================================
+Lane cells                     24,000      18,647 (10,421 um2 with the memories)
+Spine cells at QUEUE_DEPTH 27  16,000      37,445 (depth 32: 41,560; 24: 35,653)
+Engine cells in all            112,000     4 x 18,647 + 37,445 = 112,033
+QUEUE_DEPTH                    32          27 (accepted 16 to 40)
+=============================  ==========  ==========================================
+
+The spine is more than twice the plan's estimate because of its registers: the port
+registers and skid buffers of the south edge, one stage of every lane path beside each
+lane, four survivor FIFOs, and the queue and output buffer, which together hold about
+14,000 flops. The lane outline follows from its measured area at 52% starting
+utilization: 10,421 um2 / 0.52 = 20,040 um2, placed as 158.5 x 129.6 um (51.7%). The
+engine outline then keeps the plan's 40 um spine and a ratio of 1.2:1 with the long side
+south: width 2 x 158.5 + 40.7 = 357.7 um, height 298.1 um, which leaves a foot band of
+34.6 um under the lanes and the 4.32 um channel between the lower and upper lane of each
+side. At a 25 um spine (the narrowest outline at 1.2:1) the placer spread the sorted queue
+along the foot band across the whole die and the placed engine missed 943 ps by 159 ps.
 
 Rate
 ----
