@@ -175,3 +175,25 @@ check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb
 # Show the check failing on settings that break the lane's routing layers
 check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
 	! $(call CHECK_FLOORPLAN,lane,$<,tests/cases/floorplan_bad_lane.mk)
+
+# Layout pictures of the placed levels, drawn by OpenROAD from the DEF
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_RESOLUTION=0.2 \
+  PICTURE_FILE=$(BUILD)/$(3).png openroad -exit scripts/picture.tcl > $(BUILD)/$(3).log 2>&1 && \
+  convert $(BUILD)/$(3).png -resize 600x runs/$(3).png
+
+.PHONY: pictures
+pictures: $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
+	$(call PICTURE,$(LANE_RESULTS)/3_place.def,,lane_placed)
+	$(call PICTURE,$(ENGINE_RESULTS)/3_place.def,$(LANE_VIEWS)/lane.lef,engine_placed)
+
+# Generated test inputs equal what their generator writes now
+.PHONY: check-cases
+check-cases:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# Testbench runs in the simulator, outside the sign-off command
+.PHONY: bench
+bench:
+	tests/run_bench.sh
