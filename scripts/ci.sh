@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+export TMPDIR=/tmp
+mkdir -p build
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "CI: $name"
+  if "$@" > "build/ci.$name.log" 2>&1; then
+    echo "CI: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "CI: $name FAILED, last lines:"
+    tail -30 "build/ci.$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Function checks of both levels run beside the flow
+signoff run signoff/engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/engine.ci > build/ci.signoff-engine.log 2>&1 &
+engine_job=$!
+signoff run signoff/lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/lane.ci > build/ci.signoff-lane.log 2>&1 &
+lane_job=$!
+
+# Generated test inputs match their generator, and the testbench passes on the RTL
+step cases make check-cases
+step bench make bench
+
+# Both levels through placement, then the checks on the placed designs
+step flow make all lane-views
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-bad
+step equivalence make equiv-lane
+step early make early
+
+# Collect the function checks
+for job in engine lane; do
+  pid_var=${job}_job
+  echo "CI: signoff-$job"
+  if wait "${!pid_var}" && tail -1 "build/ci.signoff-$job.log" | grep -q "SIGNOFF PARTIAL"; then
+    echo "CI: signoff-$job passed"
+    passed=$((passed + 1))
+  else
+    echo "CI: signoff-$job FAILED"
+    cat "build/ci.signoff-$job.log"
+    failed=$((failed + 1))
+  fi
+  grep -E "^(PASS|FAIL|ERROR) |figures:" "build/ci.signoff-$job.log" || true
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
