@@ -229,7 +229,9 @@ A transfer starts in an address phase with ``ahb_hsel``, ``ahb_htrans`` NONSEQ o
 * An unmapped word reads 0, and a write to it is ignored, with an OKAY response.
 * The number of wait states depends on the phase of the two clocks. With the functional
   clocks and the core out of reset, ``ahb_hreadyout`` is never low for more than 20 ``hclk``
-  cycles in one transfer.
+  cycles in one transfer. A THRESHOLD or MARGIN write takes about six
+  cycles more than other transfers, because it is acknowledged only after the threshold
+  sums have taken up the new value.
 * ERROR always means that the access was not performed.
 
 Cases where requests meet
