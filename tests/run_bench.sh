@@ -3,10 +3,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench/verilator
-runs=(workload query_changes slot_reuse loads resets backpressure ties ahb)
+build=${BENCH_BUILD:-build/bench/verilator}
 period_ns=0.943
 mkdir -p "$build"
+
+# Take the runs from the design's description
+mapfile -t runs < <(python3 -c 'import json; d = json.load(open("designs/engine.json")); print("\n".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))')
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no runs listed in designs/engine.json"
+  exit 1
+fi
 
 # Compare the file list with the design's description
 listed=$(python3 -c 'import json; d = json.load(open("designs/engine.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
