@@ -302,8 +302,11 @@ The memory controller must drop the returns of every read request that it accept
 receiver must discard a query that has not reached ``surv_last`` at the reset. AHB transfers to the core domain
 during a core reset, and those whose acknowledge had not arrived when the ``hclk`` side saw
 the core enter reset, end with ERROR. The ``hclk`` side learns that the core is ready again
-through a flag synchronized into ``hclk``. A transfer that starts before it sees the flag
-ends with ERROR, and one that starts after it is performed. A request that is already high
+through a flag synchronized into ``hclk``, which the core raises 32 ``clk`` cycles after its
+reset ends. A transfer that starts before the ``hclk`` side sees the flag ends with ERROR,
+and one that starts after it is performed. Until the flag rises the core takes no request,
+so a request that the ``hclk`` side raised from the flag's old value, just as the reset
+began, is withdrawn with ERROR before the core can see it. A request that is already high
 when the core leaves its reset is ignored until the core has seen it low, so the master's
 retry after the ERROR is performed once.
 

@@ -295,8 +295,13 @@ AHB transfers across a reset
 Core registers are reached from ``hclk`` through a four-phase handshake. An ERROR response
 means that the access was not performed. A transfer during a core reset, or one whose
 acknowledge has not arrived when the core reset is seen on the ``hclk`` side, ends with
-ERROR. After its reset the core ignores a request that is already high until it has seen it
-low, so an access is never performed twice. After a fabric reset the ``hclk`` side raises a
+ERROR. The core takes requests again only 32 ``clk`` cycles after its reset ends, and keeps
+its ready flag low until then. A request raised on the ``hclk`` side from a stale view of that
+flag, as the core reset began, is then seen to fail and withdrawn with ERROR before the core
+takes any request, so an access that ends with ERROR is never performed. The guard assumes
+that ``hclk`` is no slower than 8 ``clk`` periods (2.5 ns against 943 ps is 2.7). After its
+reset the core also ignores a request that is already high until it has seen it low, so an
+access is never performed twice. After a fabric reset the ``hclk`` side raises a
 new request only after it has seen the acknowledge low for 4 ``hclk`` cycles in a row, so a
 stale acknowledge is never taken for a new one.
 
