@@ -79,14 +79,19 @@
       "+test=resets",
       "+test=backpressure",
       "+test=ties",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=thresholds",
+      "+test=full_lanes",
+      "+test=queue_order",
+      "+test=ahb_core_resets"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rre_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "lane"
   ],
   "platform": "asap7",
   "flow": {

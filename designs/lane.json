@@ -67,7 +67,11 @@
       "+test=resets",
       "+test=backpressure",
       "+test=ties",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=thresholds",
+      "+test=full_lanes",
+      "+test=queue_order",
+      "+test=ahb_core_resets"
     ]
   },
   "spec": "doc/specification.rst",

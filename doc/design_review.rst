@@ -80,7 +80,7 @@ covers it.
      - medium
      - After its reset the core ignores a request that is already high until it has seen it
        low. ERROR means that the access was not performed.
-     - +test=resets, +test=ahb
+     - +test=resets, +test=ahb, +test=ahb_core_resets
    * - LIM-5
      - A query load into slot 3 while records of slot 3 are being refined changes rows 15 to
        19 in the middle of a record. A load with beat 5 writes a row of the next slot.
@@ -154,3 +154,12 @@ covers it.
      - An end marker moves down the chain behind the last survivor and copies each entry
        into the output buffer as it passes. The next query's survivors follow the marker.
      - +test=query_changes, +test=backpressure
+   * - AHB-1
+     - Found by the bench run ``ahb_core_resets``, not by a review: the ``hclk`` side raises a
+       register request from a stale copy of the core's ready flag just as a core reset
+       begins. The core leaves its reset before it sees the request, performs it as a new
+       one, and the slave answers ERROR once it sees the reset.
+     - high
+     - The core raises its ready flag, and takes requests, only 32 ``clk`` cycles after its
+       reset ends, so the ``hclk`` side withdraws such a request with ERROR first.
+     - +test=ahb_core_resets

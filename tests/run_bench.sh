@@ -48,11 +48,11 @@ for run in "${runs[@]}"; do
   figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     passed=$((passed + 1))
-    printf '%-14s PASS %6.1f s %s\n' "$run" "$seconds" "$figures"
+    printf '%-16s PASS %6.1f s %s\n' "$run" "$seconds" "$figures"
   else
     failed=$((failed + 1))
     reason=$(grep -m 1 -E '^ERROR|%Error|%Fatal' "$log")
-    printf '%-14s FAIL %6.1f s %s (%s)\n' "$run" "$seconds" "${reason:-$last}" "$log"
+    printf '%-16s FAIL %6.1f s %s (%s)\n' "$run" "$seconds" "${reason:-$last}" "$log"
   fi
 done
 echo "$passed passed, $failed failed"
