@@ -14,7 +14,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 set_thread_count $::env(NUM_CORES)
 
 # Bar cells without a scan twin, and the scan cells themselves
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(SYNTH_DONT_USE_CELLS)
 
 # Keep every register, under its name and polarity
 set_register_policy keep

@@ -22,3 +22,11 @@ do-synthesis:
 .PHONY: do-equivalence
 do-equivalence:
 	FLOW_DIR=$(FLOW_DIR) EQUIVALENCE_DIR=$(WORK_HOME)/equivalence $(EQUIVALENCE)
+
+# Clock tree options of the router: a clock slew aim under the specification's 60 ps at
+# the typical corner, and skew held well inside the port registers' window
+export CTS_ARGS = -max_slew 60 -max_skew 30
+
+# Extraction for the lane's timing views: the router's own option that hands the wires to
+# the timer, without which the views were written from unrouted nets, 130 ps fast
+export EXTRACT_ARGS = -for_timing

@@ -1,0 +1,20 @@
+# Router repair options
+# Hold repair pads ends that already meet the margin unless it keeps nothing in hand
+# there. At the engine's global route that padding took 4,100 of 6,500 hold buffers.
+if {[info commands repair_timing_flow] eq ""} {
+  rename repair_timing_helper repair_timing_flow
+  proc repair_timing_helper {args} {
+    repair_timing_flow -hold_missed_only {*}$args
+  }
+}
+
+# Repair leaves the nets of ports under case analysis alone, so test_mode and scan_en
+# are repaired again on global routes, with 40% of the slew limit in hand: without the
+# margin, the routed test_mode net reached the lanes' pins at 367 ps against 250 ps.
+if {[info commands repair_design_flow] eq ""} {
+  rename repair_design_helper repair_design_flow
+  proc repair_design_helper {} {
+    repair_design_flow
+    repair_design -case_ports -slew_margin 40
+  }
+}
