@@ -5,9 +5,12 @@ BUILD := build
 THREADS ?= 8
 
 # The flow's make for one level
+# The flow runs on 4 threads whatever THREADS says, since placement and routing results
+# depend on the thread count, and a rebuild must give the same layout.
+FLOW_THREADS := 4
 flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  FLOW_VARIANT=base NUM_CORES=$(THREADS) $(2)
+  FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) $(2)
 
 # Refresh a checksum only when the content of its inputs changed, so a stage that
 # depends on it is redone only then
@@ -21,7 +24,7 @@ endef
 FORCE:
 
 .PHONY: all
-all: lane-place engine-place
+all: gds
 
 # Lane sources and settings
 LANE := $(BUILD)/lane
@@ -60,7 +63,8 @@ $(LANE_RESULTS)/2_floorplan.sdc: $(LANE_RESULTS)/2_floorplan.odb ;
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # Lane placement and its timing
-$(LANE)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl $(LANE_SETTINGS) FORCE
+$(LANE)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
+    flow/common/scan_stitch.tcl tools/post_resize.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/3_place.odb: $(LANE)/place.sum
@@ -70,19 +74,61 @@ $(LANE_RESULTS)/3_place.odb: $(LANE)/place.sum
 .PHONY: lane-place
 lane-place: $(LANE_RESULTS)/3_place.odb
 
-# Lane abstract: LEF and one timing view a corner, from constraints without the drivers,
-# whose delay the views would otherwise count into every arc
+# Lane clock tree, with its repair against the built tree
+LANE_CTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/lane_func.sdc
+
+$(LANE)/cts.sum: $(LANE_RESULTS)/3_place.odb $(LANE_CTS) $(LANE_SETTINGS) FORCE
+	$(checksum)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
+	$(call LANE_FLOW,do-cts)
+
+.PHONY: lane-cts
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+# Lane global route, detailed route and fill cells
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl
+	$(call LANE_FLOW,do-5_1_grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call LANE_FLOW,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+.PHONY: lane-grt lane-route
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+# Lane final database, netlist and GDS
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(call LANE_FLOW,do-finish)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(call LANE_FLOW,do-gds)
+
+$(LANE)/final/lane.gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $(LANE_RESULTS)/6_final.def $(LANE)/final/lane.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE)/final/lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE)/final/lane.spef
+	cp $< $@
+
+$(LANE)/final/lane.def $(LANE)/final/lane.v $(LANE)/final/lane.spef: $(LANE)/final/lane.gds ;
+
+.PHONY: lane-gds
+lane-gds: $(LANE)/final/lane.gds
+
+# Lane abstract: LEF and one timing view a corner from the routed lane, from constraints
+# without the drivers, whose delay the views would otherwise count into every arc
 LANE_VIEWS := $(LANE)/views
 
 $(LANE_VIEWS)/lane_views.sdc: constraints/lane_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(LANE)/views.sum: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/lane_views.sdc flow/lane/views.tcl FORCE
+$(LANE)/views.sum: $(LANE_RESULTS)/6_final.odb $(LANE_VIEWS)/lane_views.sdc flow/lane/views.tcl FORCE
 	$(checksum)
 
 $(LANE_VIEWS)/lane.lef: $(LANE)/views.sum
-	$(call LANE_FLOW,do-views VIEW_STAGE=3_place VIEW_SDC=$(CURDIR)/$(LANE_VIEWS)/lane_views.sdc VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS))
+	$(call LANE_FLOW,do-views VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(LANE_VIEWS)/lane_views.sdc VIEWS_DIR=$(CURDIR)/$(LANE_VIEWS))
 
 $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typical.lib: $(LANE_VIEWS)/lane.lef ;
 
@@ -93,7 +139,8 @@ lane-views: $(LANE_VIEWS)/lane.lef
 ENGINE := $(BUILD)/engine
 ENGINE_RESULTS := $(ENGINE)/results/asap7/engine/base
 ENGINE_RTL ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv))
-ENGINE_FLOW = $(call flow,engine,VERILOG_FILES="$(abspath $(ENGINE_RTL))" LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(1))
+ENGINE_FLOW = $(call flow,engine,VERILOG_FILES="$(abspath $(ENGINE_RTL))" LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
+  LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(1))
 ENGINE_SETTINGS := flow/engine/config.mk flow/common/stages.mk tools/tools.mk
 ENGINE_FLOORPLAN := flow/engine/outline.tcl flow/engine/pins.tcl flow/engine/macros.tcl \
   flow/engine/post_floorplan.tcl flow/engine/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
@@ -127,7 +174,8 @@ $(ENGINE_RESULTS)/2_floorplan.sdc: $(ENGINE_RESULTS)/2_floorplan.odb ;
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 
 # Engine placement and its timing
-$(ENGINE)/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl $(ENGINE_SETTINGS) FORCE
+$(ENGINE)/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
+    flow/common/scan_stitch.tcl tools/post_resize.tcl $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE)/place.sum
@@ -136,6 +184,72 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE)/place.sum
 
 .PHONY: engine-place
 engine-place: $(ENGINE_RESULTS)/3_place.odb
+
+# Engine clock tree, with its repair against the built tree
+ENGINE_CTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/engine_func.sdc
+
+$(ENGINE)/cts.sum: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_CTS) $(ENGINE_SETTINGS) FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
+	$(call ENGINE_FLOW,do-cts)
+
+.PHONY: engine-cts
+engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+
+# Engine global route, detailed route and fill cells
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl
+	$(call ENGINE_FLOW,do-5_1_grt)
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call ENGINE_FLOW,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+.PHONY: engine-grt engine-route
+engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
+engine-route: $(ENGINE_RESULTS)/5_route.odb
+
+# Engine final database, netlist and GDS with the lane's merged in
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
+	$(call ENGINE_FLOW,do-finish)
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(LANE)/final/lane.gds
+	$(call ENGINE_FLOW,do-gds)
+
+$(ENGINE)/final/engine.gds: $(ENGINE_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE)/final/engine.def
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE)/final/engine.v
+	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE)/final/engine.spef
+	cp $< $@
+
+$(ENGINE)/final/engine.def $(ENGINE)/final/engine.v $(ENGINE)/final/engine.spef: $(ENGINE)/final/engine.gds ;
+
+# Flat timing of the assembled engine, one corner and mode a session
+FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
+  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final) \
+  > $(ENGINE)/flat_$(1)_$(2).log 2>&1
+
+.PHONY: flat-timing
+flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
+	$(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) && ) true
+	$(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) && ) true
+	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
+	grep -h -E "^Flat timing|^worst slack|^tns" $(ENGINE)/flat_*.log
+
+.PHONY: engine-gds
+engine-gds: $(ENGINE)/final/engine.gds
+
+# Both levels to GDS, then their sign-off runs, the lane first
+.PHONY: gds signoff signoff-lane signoff-engine
+gds: lane-gds lane-views engine-gds
+
+signoff: signoff-lane signoff-engine
+
+signoff-lane: lane-gds
+	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD)
+
+signoff-engine: engine-gds signoff-lane
+	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD)
 
 # Early sign-off: constraints and taps of the placed layouts
 EARLY_DEFS := $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
@@ -150,15 +264,16 @@ $(ENGINE_RESULTS)/3_place.def: $(ENGINE_RESULTS)/3_place.odb
 early: early-lane early-engine
 
 early-lane: $(LANE_RESULTS)/3_place.def
-	signoff run signoff/lane.toml -j $(THREADS) --early $<
+	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) --early $<
 
 early-engine: $(ENGINE_RESULTS)/3_place.def
-	signoff run signoff/engine.toml -j $(THREADS) --early $<
+	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) --early $<
 
-# Equivalence of the lane's placed netlist with the RTL
+# Equivalence of the lane's routed netlist with the RTL, scan outputs taken off
 .PHONY: equiv-lane
-equiv-lane: $(LANE_RESULTS)/3_place.odb
-	$(call LANE_FLOW,do-equivalence EQUIVALENCE_STAGE=3_place EQUIVALENCE_CLOCKS="'clk'" EQUIVALENCE_BUDGET=900)
+equiv-lane: $(LANE_RESULTS)/6_final.odb
+	$(call LANE_FLOW,do-equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_CLOCKS="'clk'" EQUIVALENCE_BUDGET=900 \
+	  EQUIVALENCE_REMOVE_PORTS=scan_out)
 
 # Floorplan and scan targets of both placed levels
 CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl

@@ -68,6 +68,13 @@ set_input_delay {*}$fabric -max 1100 $fabric_scan_inputs
 set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
 set_output_delay {*}$fabric -max 1100 $fabric_scan_outputs
 set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
+# With scan_en low every flop takes its data input, so nothing that enters at a scan
+# input or leaves at a scan output is captured in this mode. Setup is not checked on
+# these paths, which the lanes' views would otherwise time from the west edge to the
+# far lanes' scan pins; hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The same for the scan outputs.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Core reset
 set_input_delay -clock clk 0 [get_ports rst_n]

@@ -21,6 +21,9 @@ set_timing_derate -late 1.05 -net_delay
 # and the reset synchronizer bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# Hold rst_n high, since the tester keeps the core reset released while the chains shift
+# and test_mode would otherwise pass rst_n straight to every reset register.
+set_case_analysis 1 [get_ports rst_n]
 
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -35,3 +35,8 @@ do-views:
 	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIB_FILES)" $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log
 	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIB_FILES)" $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/views.tcl 2>&1 | tee $(LOG_DIR)/views_fast.log
 	VIEW_CORNER=typical VIEW_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" $(OPENROAD_CMD) $(FLOW_DIR)/$(DESIGN_NAME)/views.tcl 2>&1 | tee $(LOG_DIR)/views_typical.log
+
+# A script of your own with the level's settings
+.PHONY: do-script
+do-script:
+	$(OPENROAD_CMD) $(SCRIPT)

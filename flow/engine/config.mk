@@ -22,8 +22,10 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/lane_slow.lib
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 # The platform sets its own list after this file, so override it. Flops without a scan
-# twin and the scan cells themselves stay out of synthesis and repair.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+# twin stay out of synthesis and repair, and the scan cells out of synthesis alone, so
+# that repair can size the scan flops once they are swapped in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 
 # Timing corners, each with the lane view of its own corner
 export CORNERS = slow fast
@@ -52,3 +54,38 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains of the spine, stitched by location after global placement; the lanes'
+# chains pass through on scan_in[31:0] and scan_out[31:0]
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/post_resize.tcl
+export SCAN_CHAINS = clk 32 42 hclk 43 43
+export SCAN_BAND = 10.8
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Clock tree, balanced to the lanes' own insertion delay from their timing views
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export CTS_DETACHED_MASTERS =
+export CTS_DETACHED_PINS =
+
+# Repair margins
+# Port budgets count from the register nearest the mean clock arrival, which sign-off
+# picks from extracted wires and the flow from estimates. They differed by enough to
+# leave a south-edge input 7 ps short of hold with an 8 ps margin.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
+# Global route repair, with the router's own options
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_options.tcl
+
+# Routing, fill and stream, with the lane's GDS merged in
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*
+LANE_GDS ?= $(PROJECT_DIR)/build/lane/final/lane.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+
+# Drop analysis of the flow's own final report, which needs M8 and M9 resistance
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/engine/pre_final_report.tcl

@@ -51,11 +51,17 @@ set height [expr {ceil($height / 0.27) * 0.27}]
 puts [format "Engine outline: %.3f x %.3f um (%.2f:1), foot band %.2f um, spine %.2f um, spine cells %.1f um2" \
   $width $height [expr {$width / $height}] $foot [expr {$width - 2 * $lane_width}] $spine_area]
 
+# Keep the rows two rows above the die's south edge
+# A supply rail on the die's edge, or beside the M5 pins of the south edge, gets no via
+# stack up to the M5 straps, under the densest rows of the engine. The lanes reach the
+# north edge, so it keeps its rows.
+set row 0.54
+
 # Write the outline and the plan's sizes for the flow
 set out [open $::env(OUTLINE_FILE) w]
 puts $out "# Written by flow/engine/outline.tcl from the synthesized netlist and the lane abstract"
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $width $height]
-puts $out [format "export CORE_AREA = 0 0 %.3f %.3f" $width $height]
+puts $out [format "export CORE_AREA = 0 %.3f %.3f %.3f" $row $width $height]
 puts $out [format "export ENGINE_FOOT_HEIGHT = %.3f" $foot]
 puts $out [format "export ENGINE_LANE_CHANNEL = %.3f" $channel]
 close $out

@@ -25,8 +25,10 @@ export ADDITIONAL_LIBS = $(MEMORY_LIBS)
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 # The platform sets its own list after this file, so override it. Flops without a scan
-# twin and the scan cells themselves stay out of synthesis and repair.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+# twin stay out of synthesis and repair, and the scan cells out of synthesis alone, so
+# that repair can size the scan flops once they are swapped in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 
 # Timing corners, with the memories' typical view in both
 export CORNERS = slow fast
@@ -54,3 +56,33 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/post_resize.tcl
+export SCAN_CHAINS = clk 0 7
+export SCAN_BAND = 10.8
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Clock tree, with the memories on the register tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export CTS_DETACHED_MASTERS = fakeram7_64x256 fakeregfile_64x64
+export CTS_DETACHED_PINS = clk wclk rclk
+export CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_R
+
+# Repair margins
+# Port budgets count from the register nearest the mean clock arrival, which sign-off
+# picks from extracted wires and the flow from estimates. They differed by enough to
+# leave a lane input 9 ps short of hold with an 8 ps margin.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
+# Global route repair, with the router's own options
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_options.tcl
+
+# Routing, fill and stream
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*

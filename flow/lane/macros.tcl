@@ -31,7 +31,9 @@ set table_width 33.25
 set table_height 46.8
 set channel 27.0
 set second_column [snap [expr {$core_left + $table_width + $channel}] 0.054]
-set third_column [expr {ceil(($second_column + $table_width) / 0.054) * 0.054}]
+# The memories of the third column stand apart from the second by a gap, since
+# abutting obstructions break the metal spacing rules on M1 to M4.
+set third_column [expr {ceil(($second_column + $table_width + 0.3) / 0.054) * 0.054}]
 set north_row [snap [expr {$core_top - $table_height}] 0.27]
 set south_row $core_bottom
 

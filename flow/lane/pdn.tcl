@@ -8,10 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and M5 straps over the whole lane
 # The M5 straps are also the lane's supply pins, where the engine's M6 straps land.
+# They are 0.216 um wide and stand 2.7 um apart, so that the via stacks down to the
+# rails hold two cuts a layer and three straps of each net cross the metadata RAM,
+# whose drop was over the lane's share with narrower straps twice as far apart.
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid lane -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3 -extend_to_boundary
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 

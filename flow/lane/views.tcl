@@ -3,9 +3,15 @@ foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
+
+# Time against the built tree, so the views carry the lane's insertion delay
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+report_clock_latency -include_internal_latency
 
 # Timing model of this corner
 set corner $::env(VIEW_CORNER)

@@ -1,0 +1,5 @@
+# Mesh resistance for the final report
+# The platform gives M8 and M9 no resistance, and the drop analysis stops without it.
+# The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
