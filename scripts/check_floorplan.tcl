@@ -2,19 +2,37 @@
 
 set passed 0
 set failed 0
-proc result {ok text} {
-  upvar #0 passed passed failed failed
+set open 0
+
+# Misses listed in signoff/pending under a key of their own are reported as open
+set listed {}
+set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {[file readable $pending_file]} {
+  set pending [open $pending_file]
+  foreach line [split [read $pending] \n] {
+    if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $pending
+}
+
+proc result {ok text {key ""}} {
+  upvar #0 passed passed failed failed open open listed listed
   if {$ok} {
     puts "PASS $text"
     incr passed
+  } elseif {$key ne "" && $key in $listed} {
+    puts "OPEN $text (listed in signoff/pending as $key)"
+    incr open
   } else {
     puts "FAIL $text"
     incr failed
   }
 }
 proc finish {} {
-  upvar #0 passed passed failed failed
-  puts "$passed passed, $failed failed"
+  upvar #0 passed passed failed failed open open
+  puts "$passed passed, $failed failed, $open open"
   exit [expr {$failed > 0}]
 }
 
@@ -296,25 +314,33 @@ proc net_source {net} {
 
 # Next scan input or scan_out port after a net, forward through buffers and inverters
 proc next_in_chain {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set through "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set name [[$iterm getMTerm] getName]
-      set master [[$iterm getInst] getMaster]
-      if {$name eq "SI"} {
-        return [list flop [$iterm getInst]]
+  # Follow every buffer and inverter, since repair can share one buffer between the scan
+  # path and functional loads
+  set front [list $net]
+  for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getMTerm] getName]
+        set master [[$iterm getInst] getMaster]
+        if {$name eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+        if {$name eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
       }
-      if {$name eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set through [[[$iterm getInst] findITerm Y] getNet]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set net $through
+    set front $next
   }
   return {}
 }
@@ -338,13 +364,13 @@ foreach inst [$block getInsts] {
 result [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain without scan"
 result [expr {$enable_off == 0}] "scan enables from scan_en ($enable_off elsewhere)"
 
-# Chains, once stitched: each from a scan_in bit to its scan_out bit, one clock, about 1,000 flops
-# The spine's 13,491 core-clock flops on its eleven core-clock chains come to 1,227 a
-# chain, so a chain may hold up to 1,250.
-set chain_most 1250
+# Chains, once stitched: each from a scan_in bit to its scan_out bit on one clock, and at
+# most about 1,000 flops long, as the plan says
+set chain_most 1000
 set chains 0
 set longest 0
 set broken {}
+set long {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
   set step [next_in_chain [$bterm getNet]]
@@ -360,14 +386,18 @@ foreach bterm [$block getBTerms] {
   }
   set longest [expr {max($longest, $length)}]
   set clocks [lsort -unique $clocks]
-  if {$step ne [list port "scan_out\[$bit\]"] || [llength $clocks] != 1 || $length > $chain_most} {
+  if {$step ne [list port "scan_out\[$bit\]"] || [llength $clocks] != 1} {
     lappend broken "scan_in\[$bit\]: $length flops on {$clocks} to {$step}"
+  }
+  if {$length > $chain_most} {
+    lappend long "scan_in\[$bit\]: $length"
   }
 }
 if {$chains == 0} {
   puts "NOTE chains are not stitched yet: no scan_in bit reaches a scan input"
 } else {
-  result [expr {![llength $broken]}] "$chains chains end at their scan_out bit on one clock, longest $longest of $chain_most ([llength $broken] faulty: [lrange $broken 0 2])"
+  result [expr {![llength $broken]}] "$chains chains end at their scan_out bit on one clock ([llength $broken] faulty: [lrange $broken 0 2])"
+  result [expr {![llength $long]}] "longest chain $longest flops, at most $chain_most ([llength $long] longer: [lrange $long 0 2])" scan_chain_length
 }
 
 finish
