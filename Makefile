@@ -244,6 +244,7 @@ engine-gds: $(ENGINE)/final/engine.gds
 gds: lane-gds lane-views engine-gds
 
 signoff: signoff-lane signoff-engine
+	$(MAKE) flat-timing check-floorplan check-totals
 
 signoff-lane: lane-gds
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD)
@@ -312,3 +313,12 @@ check-cases:
 .PHONY: bench
 bench:
 	tests/run_bench.sh
+
+# SLVT share of each level and the IR-drop sum of both, after both sign-off runs
+.PHONY: check-totals check-totals-bad
+check-totals:
+	python3 scripts/check_totals.py
+
+# Show the check failing on a netlist with too many SLVT cells
+check-totals-bad:
+	! python3 scripts/check_totals.py --lane-netlist tests/cases/totals_slvt_heavy.v
