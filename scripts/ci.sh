@@ -24,9 +24,9 @@ step() {
 }
 
 # Function checks of both levels run beside the flow
-signoff run signoff/engine.toml --only lock,design,bench,mutants -j 4 --out build/signoff/engine.ci > build/ci.signoff-engine.log 2>&1 &
+signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/engine.ci > build/ci.signoff-engine.log 2>&1 &
 engine_job=$!
-signoff run signoff/lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/lane.ci > build/ci.signoff-lane.log 2>&1 &
+signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane.ci > build/ci.signoff-lane.log 2>&1 &
 lane_job=$!
 
 # Generated test inputs match their generator, and the testbench passes on the RTL
