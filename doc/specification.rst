@@ -19,6 +19,9 @@ which holds the spine and four instances of the hardened partition ``lane``
 (``u_lane0`` to ``u_lane3``). The ports and registers are given in the interface
 specification (doc/interface.rst).
 
+The RTL is frozen at commit 2e287b1. A later RTL change needs a reason from a report, a
+review or a failing test, and the run record that follows it gives that reason.
+
 Data flow
 =========
 
@@ -321,7 +324,12 @@ modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
 
 The design is full scan. Each chain holds at most about 1,000 flops of one clock domain. A
 lane has eight chains, which end at its own scan ports. The spine has eleven ``clk`` chains
-and one ``hclk`` chain. Every clock gate is the kit's integrated clock gate behind a
+and one ``hclk`` chain. The chains are stitched by location after global placement, and
+each flop's inverted output feeds the next, so a chain inverts at every flop. In the
+current layout the lane's chains hold 482 flops each, but the spine's 13,491 ``clk``
+flops give 1,227 on each of its eleven chains. That is over the target, and it stands as
+an open item until the spine gets more scan ports or its flops are stitched ahead of the
+lane chains. Every clock gate is the kit's integrated clock gate behind a
 wrapper, with ``test_mode`` on its test-enable pin, so every gated register shifts in test.
 ``test_mode`` also bypasses the reset synchronizer, so the core reset follows ``rst_n``
 directly in test.
@@ -358,7 +366,12 @@ Clock tree
 matched routes. Every register of the engine (foot, intake, merge and lane stages) is
 balanced to the lane clock pin plus the lane's own insertion delay, taken from the lane's
 timing views, to avoid hold buffers on the buses between the spine and the lanes. Inside the
-lane the SRAMs hang on the register tree. The port budgets count from the mean clock
+lane the SRAMs hang on the register tree: each SRAM clock pin gets a buffer of its own on
+the leaf of the nearest register, since a clock pin loads a leaf as much as its registers
+do. The balance costs hold buffers at the south-edge inputs instead. With about 450 to
+520 ps of clock latency at the port registers, 5% derates and a minimum input delay of
+0, the engine's south inputs took about 10,500 hold buffers, while the buses to the lanes
+took none. The port budgets count from the mean clock
 arrival at the port registers, so the later clock of the balanced port registers does not
 shorten them, and the port registers must stay close to that mean.
 
@@ -371,6 +384,14 @@ straps, joins the lanes' M5 straps where they cross, and carries an M8 and M9 me
 points that stand for the parent die's bumps. The lane's own IR-drop run takes its supply
 only where the engine's M6 straps cross its M5 straps, so the drop along the M5 straps is
 counted at the lane level.
+
+The lane's M5 straps are 0.216 um wide at a 2.7 um pitch, and its standard-cell rows start
+one row in from the edge so that every rail gets its vias. The engine's M8 and M9 straps
+keep 1.2 um of spacing, which the wide-metal rule needs, and its bumps stand on M9 at a
+34.56 um pitch both ways (99 points for each net), as the 2.6 W/mm2 over the SRAM rows
+asks. The lane's run is fed at the 1,416 crossings of each net in the frame of the lower
+lanes; the upper lanes see the engine's M6 straps at another offset (5.2 um against
+4.1 um), so the lane's figure stands for the lower pair.
 
 Sizes and margins
 =================
