@@ -244,7 +244,7 @@ engine-gds: $(ENGINE)/final/engine.gds
 gds: lane-gds lane-views engine-gds
 
 signoff: signoff-lane signoff-engine
-	$(MAKE) flat-timing check-floorplan check-totals
+	$(MAKE) flat-timing check-floorplan check-totals scan-shift
 
 signoff-lane: lane-gds
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD)
@@ -322,3 +322,12 @@ check-totals:
 # Show the check failing on a netlist with too many SLVT cells
 check-totals-bad:
 	! python3 scripts/check_totals.py --lane-netlist tests/cases/totals_slvt_heavy.v
+
+# Shift a pattern through every scan chain of both final netlists
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(LANE)/final/lane.v $(ENGINE)/final/engine.v
+	scripts/scan_shift.sh all
+
+# Show the shift check failing on a lane netlist with one scan connection cut
+scan-shift-bad: $(LANE)/final/lane.v
+	scripts/scan_shift.sh bad
