@@ -1,0 +1,34 @@
+Lane: clock tree, routing and sign-off
+======================================
+
+These runs took the lane from placement to routed GDS and through the sign-off command.
+The figures are from the flow's reports and from the sign-off runs named in the table.
+
+L2 routed with 7 router markers, where two memories stood 14 nm apart. The macro script
+now leaves a 0.3 um gap between them.
+
+The first sign-off run (S-L1) failed four checks. The equivalence and structure checks
+failed because a tie net kept the name ``scan_out[0]``, which the scan script now
+renames. The clock check failed on a leaf loaded by the memory clock pins to 108 ps of
+slew; each memory clock pin now gets a buffer of its own on the nearest register leaf.
+The drop was 1.19% against the lane's 1.0%.
+
+L3 to L8 moved hold repair at global route to the missed ends only, which took the lane
+from 883 to 145 hold buffers, and wrote the lane's views from extracted wires. Views
+written without them came out 130 ps fast on the lane's outputs.
+
+S-L3 measured 0.37% on VDD but 2.57% on VSS. The VSS drop came from the rails at the die
+edge, which got no vias to the M5 straps; the rows now start one row in, and the M5
+straps are 0.216 um wide at a 2.7 um pitch. S-L5 missed hold by 9.5 ps on
+``meta_index[0]``; the lane's hold margin went from 8 to 15 ps.
+
+=======  =========  ========  ========  =========  ==========  =====  ==================
+Run      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Drop VDD / VSS
+=======  =========  ========  ========  =========  ==========  =====  ==================
+S-L1     sign-off   n/a       n/a       n/a        0           0      1.19% (failed)
+S-L3     sign-off   n/a       n/a       n/a        0           0      0.37% / 2.57%
+L9       route      +30.9     0         +9.9       0           0      0.45% / 0.38%
+=======  =========  ========  ========  =========  ==========  =====  ==================
+
+L9 holds 23,349 cells at 56% utilization, with 3,795 hold buffers. Its sign-off run
+passed every check but ``record``, which needs the run's figures in ``runs/signoff.csv``.
