@@ -292,15 +292,15 @@ check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb
 check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
 	! $(call CHECK_FLOORPLAN,lane,$<,tests/cases/floorplan_bad_lane.mk)
 
-# Layout pictures of the placed levels, drawn by OpenROAD from the DEF
+# Layout pictures of the final levels, drawn by OpenROAD from the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_RESOLUTION=0.2 \
   PICTURE_FILE=$(BUILD)/$(3).png openroad -exit scripts/picture.tcl > $(BUILD)/$(3).log 2>&1 && \
   convert $(BUILD)/$(3).png -resize 600x runs/$(3).png
 
 .PHONY: pictures
-pictures: $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
-	$(call PICTURE,$(LANE_RESULTS)/3_place.def,,lane_placed)
-	$(call PICTURE,$(ENGINE_RESULTS)/3_place.def,$(LANE_VIEWS)/lane.lef,engine_placed)
+pictures: $(LANE)/final/lane.def $(ENGINE)/final/engine.def
+	$(call PICTURE,$(LANE)/final/lane.def,,lane_final)
+	$(call PICTURE,$(ENGINE)/final/engine.def,$(LANE_VIEWS)/lane.lef,engine_final)
 
 # Generated test inputs equal what their generator writes now
 .PHONY: check-cases

@@ -25,7 +25,24 @@ margin was not enough. The flow now repairs them with 40% of the slew limit in h
 Run      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Router violations
 =======  =========  ========  ========  =========  ========  =====================
 E17      route      +40.7     0         +15.0      0         0
+S-E5     sign-off   +123.5    0         +10.4      0         0
 =======  =========  ========  ========  =========  ========  =====================
+
+S-E5 is the whole sign-off run on the layout that ``make gds`` rebuilds from the final
+commit. Slack, drop (VDD 0.83%, VSS 0.66%), LVS, routing, equivalence, crossings,
+coverage, bench and power passed. Two items failed and stand in ``signoff/pending``::
+
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 10 pins over; worst u_lane0/test_mode 0.3908 ns (at most 0.2319)
+   FAIL  gatesim      23 of 24 items passed
+         fail synth/test=resets: THRESHOLD[11] after a one-cycle fabric reset (06c) reads
+         7f800000, expected 40000005
+
+The 40% slew margin on the case-analysis nets made the ``test_mode`` slew no better (S-E4
+had 0.367 ns); the repair's buffers do not reach the lanes' pins, so the next run builds a
+buffer tree of its own for that net. The gate-level failure is on the synthesized netlist
+only: the RTL and the final netlist pass the same run, and the equivalence and RTL checks
+prove the netlists equal to the RTL. Its cause is not found yet.
 
 Flat timing
 -----------

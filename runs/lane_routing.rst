@@ -28,7 +28,21 @@ Run      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow    DRC    Drop VDD /
 S-L1     sign-off   n/a       n/a       n/a        0           0      1.19% (failed)
 S-L3     sign-off   n/a       n/a       n/a        0           0      0.37% / 2.57%
 L9       route      +30.9     0         +9.9       0           0      0.45% / 0.38%
+S-L6     sign-off   +27.5     0         +11.0      0           0      0.45% / 0.38%
 =======  =========  ========  ========  =========  ==========  =====  ==================
 
 L9 holds 23,349 cells at 56% utilization, with 3,795 hold buffers. Its sign-off run
 passed every check but ``record``, which needs the run's figures in ``runs/signoff.csv``.
+
+S-L6 is the whole sign-off run on the layout that ``make gds`` rebuilds from the final
+commit, with ``--record``. It gives SIGNOFF PASS, 27 checks passed::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed     (VDD 0.454 %, VSS 0.384 %, at most 1)
+   PASS  clocks       10 of 10 items passed   (clock slew 38.4 ps at TT, port skew 20.4 ps)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed     (lines 288 of 288, branches 121 of 121)
+   PASS  mutants      2 of 2 items passed     (29 of 30, 18 of 20)
+   PASS  power        3 of 3 items passed     (54.29 mW, 43.38 mW of it in the macros)
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

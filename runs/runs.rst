@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow on the committed scripts of its commit, at 8 threads.
+Each row is one run of the flow on the committed scripts of its commit: the placement
+runs at 8 threads, the routing runs at 4 (the flow now pins 4).
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
 uncertainty, with ideal clocks and estimated wires, as the flow reports it after
-detailed placement. Hold is at the fast corner. Overflow and DRC are empty until a run
-reaches global and detailed routing. Area is the flow's design area (cells, taps and
+detailed placement. Hold is at the fast corner. Overflow is global routing's, DRC the router's
+violations; both are n/a before routing. A sign-off row gives the sign-off command's
+worst slack over every corner and mode. Area is the flow's design area (cells, taps and
 macros) and its share of the core.
 
 =====  =======  =========  ========  ===========  =========  ========  =====  =====================  ==================================
@@ -17,6 +19,10 @@ E2     engine   placement  -57.1     -228         +1.3       n/a       n/a    90
 E3     engine   placement  -143.5    -10,594      +1.3       n/a       n/a    90,536 (93%)           skid select copies
 E4     engine   placement  -42.3     -83          +1.3       n/a       n/a    90,486 (85%)           40 um spine, 357.7 x 298.1 um
 E5     engine   placement  +20.7     0            +1.5       n/a       n/a    89,334 (84%)           QUEUE_DEPTH 27
+L9     lane     route      +30.9     0            +9.9       0         0      23,349 cells (56%)     routed lane, 3,795 hold buffers
+E17    engine   route      +40.7     0            +15.0      0         0      n/a                    routed engine, 10,560 hold buffers
+S-L6   lane     sign-off   +27.5     0            +11.0      0         0      24,937 cells (56.3%)   SIGNOFF PASS
+S-E5   engine   sign-off   +123.5    0            +10.4      0         0      see record             open: slew, gate sim
 =====  =======  =========  ========  ===========  =========  ========  =====  =====================  ==================================
 
 Records
@@ -24,6 +30,10 @@ Records
 
 * ``engine_placement.rst``: runs E1 to E5, the spine width and the sorted queue.
 * ``lane_placement.rst``: run L1.
+* ``lane_routing.rst``: the lane's routing runs and its sign-off runs up to S-L6.
+* ``engine_routing.rst``: the engine's routing runs, its sign-off runs up to S-E5, and the
+  flat timing of the assembled engine.
 
-Pictures: ``lane_placed.png`` (run L1) and ``engine_placed.png`` (run E5), drawn by
-``make pictures``.
+Pictures: ``lane_final.png`` and ``engine_final.png``, the final layouts of the sign-off
+runs S-L6 and S-E5 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
+``make pictures`` with the fill cells and without wires.
