@@ -25,18 +25,32 @@ margin was not enough. The flow now repairs them with 40% of the slew limit in h
 Run      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Router violations
 =======  =========  ========  ========  =========  ========  =====================
 E17      route      +40.7     0         +15.0      0         0
-S-E5     sign-off   +123.5    0         +10.4      0         0
+S-E5     sign-off   +55.8     0         +10.4      0         4,329 DRC markers
 =======  =========  ========  ========  =========  ========  =====================
 
 S-E5 is the whole sign-off run on the layout that ``make gds`` rebuilds from the final
-commit. Slack, drop (VDD 0.83%, VSS 0.66%), LVS, routing, equivalence, crossings,
-coverage, bench and power passed. Two items failed and stand in ``signoff/pending``::
+commit, with ``--record``. Slack at every corner and mode (setup +55.8 ps, hold
++10.4 ps), drop (VDD 0.83%, VSS 0.66%), LVS, routing, clocks, constraints, equivalence,
+crossings, coverage, mutants, bench, goals and power passed (25 checks). Four failed::
 
-   FAIL  electrical   9 of 13 items passed
-         fail slew/func/SS: 10 pins over; worst u_lane0/test_mode 0.3908 ns (at most 0.2319)
    FAIL  gatesim      23 of 24 items passed
          fail synth/test=resets: THRESHOLD[11] after a one-cycle fabric reset (06c) reads
          7f800000, expected 40000005
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 10 pins over; worst u_lane0/test_mode 0.3908 ns (at most 0.2319)
+   FAIL  drc          3 of 4 items passed
+         fail rule/M4.W.3: 4329 of 'M4 vertical width may not be an even integer multiple
+         of its minimum width' at (257.60, 34.94) in engine and 4326 more
+   FAIL  levels       0 of 1 items passed
+         fail lane: no run of its own has judged this GDS
+   SIGNOFF FAIL engine (not signed off): 25 passed; failed: gatesim, drc, electrical, levels
+
+The levels item failed because the run started while the lane's own run (S-L6) was still
+going; ``signoff run signoff/engine.toml --only levels``, run after S-L6 had passed,
+passes it, and ``make signoff`` runs the lane first. The other three stand in
+``signoff/pending``. The DRC markers all lie inside the four lane instances; the lane's
+own run checks a sample of windows of its smaller die and found none, so the lane's GDS
+is the first place to look.
 
 The 40% slew margin on the case-analysis nets made the ``test_mode`` slew no better (S-E4
 had 0.367 ns); the repair's buffers do not reach the lanes' pins, so the next run builds a

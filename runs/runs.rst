@@ -22,7 +22,7 @@ E5     engine   placement  +20.7     0            +1.5       n/a       n/a    89
 L9     lane     route      +30.9     0            +9.9       0         0      23,349 cells (56%)     routed lane, 3,795 hold buffers
 E17    engine   route      +40.7     0            +15.0      0         0      n/a                    routed engine, 10,560 hold buffers
 S-L6   lane     sign-off   +27.5     0            +11.0      0         0      24,937 cells (56.3%)   SIGNOFF PASS
-S-E5   engine   sign-off   +123.5    0            +10.4      0         0      see record             open: slew, gate sim
+S-E5   engine   sign-off   +55.8     0            +10.4      0         4,329  8,872 um2 of cells     FAIL: slew, gate sim, M4.W.3
 =====  =======  =========  ========  ===========  =========  ========  =====  =====================  ==================================
 
 Records

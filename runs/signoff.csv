@@ -1,4 +1,20 @@
 name,figure,value
+engine,bench_ahb_max_wait_cycles,16
+engine,bench_load_lost_cycles,151
+engine,bench_refine_msps,848
+engine,cell_area_um2,8872.06
+engine,core_area_um2,106429
+engine,die_area_um2,106622
+engine,excepted_endpoints,2312
+engine,exceptions,17
+engine,hold_slack_ns,0.010411
+engine,max_delays_ns,10.943
+engine,period_ns,0.943
+engine,power_mw,25.3295
+engine,setup_slack_ns,0.055817
+engine,synth_cells,37740
+engine,timed_endpoints,60323
+engine,wire_length_um,704537
 lane,bench_ahb_max_wait_cycles,16
 lane,bench_load_lost_cycles,151
 lane,bench_refine_msps,848
