@@ -489,10 +489,15 @@ The ready round trip is the lane's ``ret_ready`` register, the spine stage and t
 register that drives ``rd_retN_ready``. When the lane's register falls at edge n, the port
 still shows ready for the transfers at edges n + 1 and n + 2, and three beats are already in
 the foot, spine-stage and lane input registers. Up to five more beats therefore reach the
-FIFO, at edges n + 1 to n + 5. The lane must hold ``ret_ready`` low unless at least five
-entries will be free after the edge (counting the write and the pop of that edge). The
-FIFO has 8 entries, five for the round trip and three so that ``ret_ready`` stays high
-through two or three stalled cycles (table writes) and the return bus keeps its full rate.
+FIFO, at edges n + 1 to n + 5. The FIFO has 8 entries (a head register and seven stored
+beats). The lane sets ``ret_ready`` for the next edge only if the beats held after the edge
+(counting the write and the pop of that edge), the current grant and the four grants before
+it come to fewer than 8. In steady flow five grants are in flight, so ready stays high while
+the FIFO holds at most two beats. The first stalled cycle (a table write) with an empty store
+keeps ready high and leaves one beat in the store, which stays there while the flow is
+steady, so every later stalled cycle drops ready for one cycle. The return bus then pauses
+exactly as long as the lane does, so the lane loses no cycle to the credit loop (``loads``
+run: no lane is ever left without a beat to take).
 
 Port budgets of the engine
 --------------------------
