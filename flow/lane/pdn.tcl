@@ -19,6 +19,9 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 
 # Memories
-# The straps cross each memory's horizontal M4 supply pins and drop vias onto them.
+# The straps cross each memory's horizontal M4 supply pins and drop vias onto them. Each
+# crossing takes one VIA45 of the technology, whose M4 is 24 nm tall. A generated via or an
+# array fills the pin's full 96 nm of M4, an even multiple of the minimum width, which
+# M4.W.3 forbids.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} -fixed_vias {VIA45} -max_rows 1 -max_columns 1
