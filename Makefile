@@ -64,7 +64,7 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # Lane placement and its timing
 $(LANE)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
-    flow/common/scan_stitch.tcl tools/post_resize.tcl $(LANE_SETTINGS) FORCE
+    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/3_place.odb: $(LANE)/place.sum
@@ -175,7 +175,7 @@ engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 
 # Engine placement and its timing
 $(ENGINE)/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
-    flow/common/scan_stitch.tcl tools/post_resize.tcl $(ENGINE_SETTINGS) FORCE
+    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE)/place.sum
@@ -282,11 +282,12 @@ CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) $(OPENROAD_EX
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-engine check-floorplan-bad
 check-floorplan: check-floorplan-lane check-floorplan-engine
 
+# The lane's run lists its chains, which the engine's chains pass through
 check-floorplan-lane: $(LANE_RESULTS)/3_place.odb
-	$(call CHECK_FLOORPLAN,lane,$<,flow/lane/config.mk)
+	CHECK_CHAINS_OUT=$(LANE)/chains.txt $(call CHECK_FLOORPLAN,lane,$<,flow/lane/config.mk)
 
-check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb
-	$(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
+check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb check-floorplan-lane
+	CHECK_BLOCK_CHAINS=$(LANE)/chains.txt $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
 
 # Show the check failing on settings that break the lane's routing layers
 check-floorplan-bad: $(LANE_RESULTS)/3_place.odb

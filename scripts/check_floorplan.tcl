@@ -317,6 +317,7 @@ proc next_in_chain {net} {
   # Follow every buffer and inverter, since repair can share one buffer between the scan
   # path and functional loads
   set front [list $net]
+  set ports {}
   for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
     set next {}
     foreach net $front {
@@ -327,6 +328,9 @@ proc next_in_chain {net} {
         if {$name eq "SI"} {
           return [list flop [$iterm getInst]]
         }
+        if {[$master isBlock] && [string match {scan_in*} $name]} {
+          return [list block [$iterm getInst] $name]
+        }
         if {$name eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
@@ -336,11 +340,22 @@ proc next_in_chain {net} {
       }
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-          return [list port [$bterm getName]]
+          lappend ports [$bterm getName]
         }
       }
     }
+
     set front $next
+  }
+
+  # Prefer a scan output, since a chain's last flop can be a port register too, whose
+  # output port lies fewer buffers away than the scan output
+  set scan_ports [lsearch -all -inline -glob $ports {scan_out*}]
+  if {[llength $scan_ports]} {
+    return [list port [lindex $scan_ports 0]]
+  }
+  if {[llength $ports]} {
+    return [list port [lindex $ports 0]]
   }
   return {}
 }
@@ -364,21 +379,54 @@ foreach inst [$block getInsts] {
 result [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain without scan"
 result [expr {$enable_off == 0}] "scan enables from scan_en ($enable_off elsewhere)"
 
+# Chains of hardened blocks, as their own check listed them
+set block_chains [dict create]
+if {[info exists ::env(CHECK_BLOCK_CHAINS)]} {
+  if {![file readable $::env(CHECK_BLOCK_CHAINS)]} {
+    result 0 "block chain list $::env(CHECK_BLOCK_CHAINS) is missing"
+    finish
+  }
+  set file [open $::env(CHECK_BLOCK_CHAINS)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) (\S+) (\S+) ([0-9]+)$} $line -> master in out length]} {
+      dict set block_chains $master $in [list $out $length]
+    } elseif {[string trim $line] ne ""} {
+      result 0 "unparsed line in $::env(CHECK_BLOCK_CHAINS): $line"
+      finish
+    }
+  }
+  close $file
+}
+
 # Chains, once stitched: each from a scan_in bit to its scan_out bit on one clock, and at
-# most about 1,000 flops long, as the plan says
+# most about 1,000 flops long, as the plan says. A chain through a hardened block counts
+# the block's own chain too.
 set chain_most 1000
 set chains 0
 set longest 0
 set broken {}
 set long {}
+set listing {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
   set step [next_in_chain [$bterm getNet]]
-  if {[lindex $step 0] ne "flop"} continue
+  if {[lindex $step 0] ni {flop block}} continue
   incr chains
   set length 0
   set clocks {}
-  while {[lindex $step 0] eq "flop" && $length <= 2000} {
+  while {[lindex $step 0] in {flop block} && $length <= 2000} {
+    if {[lindex $step 0] eq "block"} {
+      lassign $step - inst pin
+      set master [[$inst getMaster] getName]
+      if {![dict exists $block_chains $master $pin]} {
+        set step [list "no chain listed for $master $pin"]
+        break
+      }
+      lassign [dict get $block_chains $master $pin] out block_length
+      incr length $block_length
+      set step [next_in_chain [[$inst findITerm $out] getNet]]
+      continue
+    }
     set flop [lindex $step 1]
     incr length
     lappend clocks [net_source [[$flop findITerm CLK] getNet]]
@@ -388,6 +436,8 @@ foreach bterm [$block getBTerms] {
   set clocks [lsort -unique $clocks]
   if {$step ne [list port "scan_out\[$bit\]"] || [llength $clocks] != 1} {
     lappend broken "scan_in\[$bit\]: $length flops on {$clocks} to {$step}"
+  } else {
+    lappend listing "$level scan_in\[$bit\] scan_out\[$bit\] $length"
   }
   if {$length > $chain_most} {
     lappend long "scan_in\[$bit\]: $length"
@@ -398,6 +448,13 @@ if {$chains == 0} {
 } else {
   result [expr {![llength $broken]}] "$chains chains end at their scan_out bit on one clock ([llength $broken] faulty: [lrange $broken 0 2])"
   result [expr {![llength $long]}] "longest chain $longest flops, at most $chain_most ([llength $long] longer: [lrange $long 0 2])" scan_chain_length
+}
+
+# List the chains for a level above
+if {[info exists ::env(CHECK_CHAINS_OUT)]} {
+  set file [open $::env(CHECK_CHAINS_OUT) w]
+  puts $file [join $listing \n]
+  close $file
 }
 
 finish

@@ -204,25 +204,19 @@ if [ "$level" != engine ]; then
   fi
 fi
 
-# Engine: the spine's flops on chains 32 to 43, and each lane's chains as the lane's own
+# Engine: every flop of the spine and of the four lanes on one of the 44 chains, since
+# the lanes' chains start with spine flops
 if [ "$level" != lane ]; then
   run_level engine "$engine_netlist"
-  flops=$(scan_flops "$engine_netlist")
-  total=$(chain_sum "$build/engine.chains" 32 43)
-  if [ "$total" -eq "$flops" ]; then
-    pass "engine: the spine's chains hold all $flops spine scan flops"
-  else
-    fail "engine: the spine's chains hold $total of $flops spine scan flops"
-  fi
+  spine_flops=$(scan_flops "$engine_netlist")
   lane_flops=$(scan_flops "$lane_netlist")
-  for lane in 0 1 2 3; do
-    total=$(chain_sum "$build/engine.chains" $((8 * lane)) $((8 * lane + 7)))
-    if [ "$total" -eq "$lane_flops" ]; then
-      pass "engine: lane $lane's chains hold all $lane_flops of its scan flops"
-    else
-      fail "engine: lane $lane's chains hold $total of $lane_flops scan flops"
-    fi
-  done
+  flops=$((spine_flops + 4 * lane_flops))
+  total=$(chain_sum "$build/engine.chains" 0 43)
+  if [ "$total" -eq "$flops" ]; then
+    pass "engine: the chains hold all $flops scan flops ($spine_flops in the spine, $lane_flops in each lane)"
+  else
+    fail "engine: the chains hold $total of $flops scan flops ($spine_flops in the spine, $lane_flops in each lane)"
+  fi
 fi
 
 finish

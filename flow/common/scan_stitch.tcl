@@ -119,6 +119,141 @@ proc distance {inst bterm} {
   expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}
 }
 
+# Stitch units in order from a net to a scan input pin, and return the last QN's net
+proc stitch {net units name} {
+  set index 0
+  foreach unit $units {
+    foreach inst $unit {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [pin_net [$inst findITerm QN] "${name}_$index"]
+      incr index
+    }
+  }
+  return $net
+}
+
+# Group each clock's flops into units
+set units [dict create]
+dict for {port members} $flops {
+  dict set units $port [units_of $members]
+}
+
+# Feed segments ahead of hardened blocks' chains
+# A scan input that reaches a block's scan input gets a segment of flops of its clock,
+# taken nearest that block's pins, so the block's chains share the top level's flops.
+set feeds {}
+if {[info exists ::env(SCAN_FEEDS)]} {
+  set feeds $::env(SCAN_FEEDS)
+}
+foreach {port first last size} $feeds {
+  # Find each feed's block pin, grouped by block
+  set targets [dict create]
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    set in_port [$block findBTerm "scan_in\[$bit\]"]
+    if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+      error "scan input $bit is missing or unconnected"
+    }
+    set net [lindex [behind_buffers [$in_port getNet] in] 0]
+    set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+    if {[llength $pins] != 1} {
+      error "scan input $bit reaches [llength $pins] block pins, not one"
+    }
+    dict lappend targets [[lindex $pins 0] getInst] [list $bit $net [lindex $pins 0]]
+  }
+
+  # Sort the clock's units by distance to each block's pins
+  set order [dict create]
+  dict for {inst pins} $targets {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[lindex $pin 2] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set keyed [lmap unit [dict get $units $port] {
+      lassign [[lindex $unit 0] getLocation] unit_x unit_y
+      list [expr {abs($unit_x - $x) + abs($unit_y - $y)}] $unit
+    }]
+    dict set order $inst [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  }
+
+  # Take the nearest free units, one block at a time in turn
+  set taken [dict create]
+  set picked [dict create]
+  set cursor [dict create]
+  dict for {inst pins} $targets {
+    dict set picked $inst {}
+    dict set cursor $inst 0
+  }
+  set busy 1
+  while {$busy} {
+    set busy 0
+    dict for {inst pins} $targets {
+      set want [expr {$size * [llength $pins]}]
+      set have [llength [concat {*}[dict get $picked $inst]]]
+      if {$have >= $want} continue
+      set list [dict get $order $inst]
+      set at [dict get $cursor $inst]
+      while {$at < [llength $list] && [dict exists $taken [lindex $list $at]]} {
+        incr at
+      }
+      if {$at >= [llength $list]} {
+        error "too few flops on $port to feed [$inst getName]"
+      }
+      set unit [lindex $list $at]
+      dict set taken $unit 1
+      dict lappend picked $inst $unit
+      dict set cursor $inst [expr {$at + 1}]
+      set busy 1
+    }
+  }
+  dict set units $port [lmap unit [dict get $units $port] {expr {[dict exists $taken $unit] ? [continue] : $unit}}]
+
+  # Cut each block's units into one segment a pin, in the pins' order along the edge
+  dict for {inst pins} $targets {
+    set keyed [lmap unit [dict get $picked $inst] {
+      lassign [[lindex $unit 0] getLocation] unit_x unit_y
+      list $unit_y $unit_x $unit
+    }]
+    set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set pin_keyed [lmap pin $pins {
+      lassign [[lindex $pin 2] getAvgXY] found pin_x pin_y
+      list $pin_y $pin
+    }]
+    set pins [lmap entry [lsort -integer -index 0 $pin_keyed] {lindex $entry 1}]
+    set count [llength $sorted]
+    set start 0
+    set index 0
+    foreach pin $pins {
+      lassign $pin bit net iterm
+      incr index
+      set end [expr {round(double($count) * $index / [llength $pins])}]
+      set segment [serpentine [lrange $sorted $start [expr {$end - 1}]]]
+      set start $end
+
+      # End the segment at the flop nearer the block's pin
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [[lindex $segment 0 0] getLocation] first_x first_y
+      lassign [[lindex $segment end 0] getLocation] last_x last_y
+      if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+        set segment [lreverse $segment]
+      }
+
+      # Scan input, the segment, then the block's scan input
+      $iterm disconnect
+      set last_net [stitch $net $segment "scan_feed_$bit"]
+      $iterm connect $last_net
+      puts [format "Scan chain %d on %s: %d flops ahead of %s/%s" $bit $port \
+        [llength [concat {*}$segment]] [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+
 # Stitch each clock's chains
 foreach {port first last} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $port]} {
@@ -126,12 +261,12 @@ foreach {port first last} $::env(SCAN_CHAINS) {
   }
 
   # Cut the serpentine into chains of even length, keeping units whole
-  set count [llength [dict get $flops $port]]
+  set count [llength [concat {*}[dict get $units $port]]]
   set chains [expr {$last - $first + 1}]
   set segments {}
   set chain {}
   set done 0
-  foreach unit [serpentine [units_of [dict get $flops $port]]] {
+  foreach unit [serpentine [dict get $units $port]] {
     lappend chain {*}$unit
     incr done [llength $unit]
     if {[llength $segments] < $chains - 1 && $done >= round(double($count) * ([llength $segments] + 1) / $chains)} {

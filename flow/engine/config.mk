@@ -55,13 +55,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# Scan chains of the spine, stitched by location after global placement; the lanes'
-# chains pass through on scan_in[31:0] and scan_out[31:0]
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# Scan chains of the spine, stitched by location after global placement. Each of the
+# lanes' 32 chains on scan_in[31:0] and scan_out[31:0] starts with 190 spine flops near
+# the lane's pins: with 482 flops a lane chain, that leaves about 670 a chain on the
+# spine's own 11 core-clock chains too, against 1,227 without.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/post_resize.tcl
 export SCAN_CHAINS = clk 32 42 hclk 43 43
+export SCAN_FEEDS = clk 0 31 190
 export SCAN_BAND = 10.8
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Buffers on the test ports, which repair leaves alone under case analysis
+export CASE_PORT_BUFFERS = test_mode scan_en
+export CASE_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Clock tree, balanced to the lanes' own insertion delay from their timing views
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl

@@ -58,11 +58,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # Scan chains, stitched by location after global placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/post_resize.tcl
 export SCAN_CHAINS = clk 0 7
 export SCAN_BAND = 10.8
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# Buffers on the test ports, which repair leaves alone under case analysis
+export CASE_PORT_BUFFERS = test_mode scan_en
+export CASE_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Clock tree, with the memories on the register tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
