@@ -236,6 +236,26 @@ flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
 	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
 	grep -h -E "^Flat timing|^worst slack|^tns" $(ENGINE)/flat_*.log
 
+# Clock skew and insertion delay at the lane boundary, one corner a session, from the
+# final files as they stand
+BOUNDARY_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/lane_boundary_clock.tcl FLAT_CORNER=$(1) \
+  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
+  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(ENGINE)/lane_boundary_$(1)$(4).log 2>&1
+
+.PHONY: lane-boundary lane-boundary-bad
+lane-boundary:
+	status=0; \
+	  $(call BOUNDARY_RUN,slow,$$(SLOW_LIB_FILES)) || status=1; \
+	  $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; \
+	  $(call BOUNDARY_RUN,fast,$$(FAST_LIB_FILES)) || status=1; \
+	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(ENGINE)/lane_boundary_$(corner).log); \
+	  exit $$status
+
+# Show the check failing with lane 0's clock made late, at the corner that passes without it
+lane-boundary-bad:
+	! $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS),LANE_BOUNDARY_SDC=$(CURDIR)/tests/cases/lane_clock_late.sdc,_bad)
+	grep -E "^FAIL u_lane0 skew" $(ENGINE)/lane_boundary_typical_bad.log
+
 .PHONY: engine-gds
 engine-gds: $(ENGINE)/final/engine.gds
 
@@ -244,7 +264,7 @@ engine-gds: $(ENGINE)/final/engine.gds
 gds: lane-gds lane-views engine-gds
 
 signoff: signoff-lane signoff-engine
-	$(MAKE) flat-timing check-floorplan check-totals scan-shift
+	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift
 
 signoff-lane: lane-gds
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD)

@@ -375,6 +375,17 @@ took none. The port budgets count from the mean clock
 arrival at the port registers, so the later clock of the balanced port registers does not
 shorten them, and the port registers must stay close to that mean.
 
+The balance is checked in flat timing of the routed levels at every corner. On each
+register-to-register path between a lane and the spine, in either direction, the capture
+clock may arrive at most 50 ps before or after the launch clock, with each arrival taken
+midway between early and late. That is about 5% of the period, the window that the port
+registers keep around the mean clock arrival, because the lane's own port budgets count
+from that mean. Each lane's insertion delay in the flat design, from its clock pin to the
+earliest and to the latest of its register and SRAM clock pins, must be within 25 ps of
+the value that the lane's timing view of the same corner gives at that pin's slew. That
+is half the skew limit, because the engine's registers are balanced to the view's value
+and an error in the view moves all of them.
+
 Power grid
 ----------
 
