@@ -375,6 +375,12 @@ took none. The port budgets count from the mean clock
 arrival at the port registers, so the later clock of the balanced port registers does not
 shorten them, and the port registers must stay close to that mean.
 
+The lane's view gives the insertion delay of its latest register, late-derated, while the
+registers at its pins are among the earliest of its tree. Balanced to the view alone, the
+spine's stage registers were clocked up to 56 ps after the lane registers that they feed at
+the slow corner. One buffer (BUFx4) in front of each lane's clock pin, added once the tree
+is built, moves the lanes about 33 ps later and centres that skew.
+
 The balance is checked in flat timing of the routed levels at every corner. On each
 register-to-register path between a lane and the spine, in either direction, the capture
 clock may arrive at most 50 ps before or after the launch clock, with each arrival taken

@@ -113,6 +113,30 @@ dict for {inst pins} $hung {
     -buffer_name clkbuf_memory -net_name clknet_memory
 }
 
+# Delay the hardened blocks' clock pins
+# The tree balances every register to a block's clock pin plus the insertion delay of
+# the block's view, which is that of its latest register, late-derated. The registers at
+# the block's pins are among its earliest, so they were clocked up to 56 ps ahead of the
+# spine's registers that they talk to. A buffer in front of each block's clock pin moves
+# the block later by about that difference.
+set stages 0
+if {[info exists ::env(CTS_BLOCK_CLOCK_STAGES)]} {
+  set stages $::env(CTS_BLOCK_CLOCK_STAGES)
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {$stages == 0} break
+  if {[[$inst getMaster] getName] ni $::env(CTS_BLOCK_MASTERS)} continue
+  set pin_name $::env(CTS_BLOCK_CLOCK_PIN)
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $::env(CTS_BLOCK_CLOCK_BUFFER) -load_pins [get_pins [$inst getName]/$pin_name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_block_delay -net_name clknet_block_delay
+  }
+  puts "[$inst getName]/$pin_name: $stages delay buffers"
+}
+
 # Time ports against the built tree
 # Port budgets count from the registers' mean clock arrival, which only the built tree
 # gives, so the constraints are read again.

@@ -77,6 +77,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export CTS_DETACHED_MASTERS =
 export CTS_DETACHED_PINS =
+export CTS_BLOCK_MASTERS = lane
+export CTS_BLOCK_CLOCK_PIN = clk
+export CTS_BLOCK_CLOCK_STAGES = 1
+export CTS_BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair margins
 # Port budgets count from the register nearest the mean clock arrival, which sign-off
