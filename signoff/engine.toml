@@ -78,14 +78,7 @@ from = ["u_registers.read_data"]
 to = ["u_ahb_slave.ahb_hrdata"]
 reason = "read data is held until the request falls, and the fabric side takes it only on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_lane*.scan_in"]
-modes = ["func"]
-reason = "scan inputs carry no data in the functional mode, and the lanes' scan flops take them only with scan_en high"
-
-# Scan chains of the spine, stitched after placement; the lanes' chains pass through
+# Scan chains of the spine, stitched after placement; the lanes' chains start with spine flops
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
