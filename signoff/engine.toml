@@ -78,12 +78,13 @@ from = ["u_registers.read_data"]
 to = ["u_ahb_slave.ahb_hrdata"]
 reason = "read data is held until the request falls, and the fabric side takes it only on the synchronized acknowledge"
 
-# Scan chains of the spine, stitched after placement; the lanes' chains start with spine flops
+# Scan chains, stitched after placement: the spine's own chains, and spine flops at the head
+# of each lane chain
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the spine's chains are stitched by location after global placement, and the RTL ties their scan outputs low"
+reason = "the chains are stitched by location after global placement: the RTL ties the spine's scan outputs low and wires each lane's scan inputs to the scan ports, which the layout drives from spine flops at the head of each lane chain; with scan_en low no lane flop takes its scan input, so those pins carry nothing in the functional mode"
 
 # Bumps of the parent die on the M9 mesh, 34.56 um apart both ways, the pitch that
 # holds the drop over the memory rows (written by scripts/power_sources.tcl)
