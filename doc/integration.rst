@@ -90,8 +90,9 @@ Test
 ====
 
 Full scan: 44 chains, each of at most about 1,000 flops and in one clock domain. Chains 0
-to 31 run through the lanes (eight a lane, lane n on ``scan_in[8n+7:8n]``), chains 32 to 42
-through the spine on ``clk``, and chain 43 through the spine's ``hclk`` domain. Hold
+to 31 run through 190 spine flops and then through the lanes (eight a lane, lane n on
+``scan_in[8n+7:8n]``), chains 32 to 42 through the spine on ``clk``, and chain 43 through
+the spine's ``hclk`` domain. The longest chain holds 675 flops. Hold
 ``test_mode`` high and ``scan_en`` high to shift; ``test_mode`` bypasses the core reset
 synchronizer and opens every clock gate. The chains invert, because the kit's scan flop
 has only an inverted output.

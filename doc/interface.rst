@@ -139,7 +139,7 @@ scan_out        out    44     None    Scan chain outputs, mapped as scan_in.
 =========================  ========  =============================================
 Scan bits                  Clock     Chains
 =========================  ========  =============================================
-scan_in[8n+7:8n], n = 0-3  clk       The eight chains of lane n, wired to its own scan ports.
+scan_in[8n+7:8n], n = 0-3  clk       Spine flops, then the eight chains of lane n.
 scan_in[42:32]             clk       The spine's eleven chains.
 scan_in[43]                hclk      The AHB slave's chain.
 =========================  ========  =============================================

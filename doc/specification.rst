@@ -323,13 +323,12 @@ The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``sca
 modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
 
 The design is full scan. Each chain holds at most about 1,000 flops of one clock domain. A
-lane has eight chains, which end at its own scan ports. The spine has eleven ``clk`` chains
-and one ``hclk`` chain. The chains are stitched by location after global placement, and
-each flop's inverted output feeds the next, so a chain inverts at every flop. In the
-current layout the lane's chains hold 482 flops each, but the spine's 13,491 ``clk``
-flops give 1,227 on each of its eleven chains. That is over the target, and it stands as
-an open item until the spine gets more scan ports or its flops are stitched ahead of the
-lane chains. Every clock gate is the kit's integrated clock gate behind a
+lane has eight chains, which end at its own scan ports. In the engine each lane chain
+starts with a segment of spine flops taken nearest that lane's pins, and the spine has
+eleven ``clk`` chains and one ``hclk`` chain of its own. The chains are stitched by location
+after global placement, and each flop's inverted output feeds the next, so a chain inverts
+at every flop. In the current layout a lane chain holds 482 lane flops after 190 spine
+flops (672 in all), and the spine's own ``clk`` chains hold 674 or 675 flops. Every clock gate is the kit's integrated clock gate behind a
 wrapper, with ``test_mode`` on its test-enable pin, so every gated register shifts in test.
 ``test_mode`` also bypasses the reset synchronizer, so the core reset follows ``rst_n``
 directly in test.
