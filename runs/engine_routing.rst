@@ -67,3 +67,86 @@ the slow corner in the functional mode, hold +0.6 ps at the fast corner. Paths a
 the lane boundary kept at least +144.7 ps of setup slack and +29.1 ps of hold slack. In
 the flat netlist the timer takes the lanes' registers into the mean arrival of the port
 registers too, which moves the port hold paths by a few ps.
+
+Closing the sign-off items (S-E6)
+---------------------------------
+
+Four fixes followed S-E5, each from a report line.
+
+The gate-level ``resets`` run failed on the synthesized netlist only. The testbench set
+``ahb_hresetn`` and ``rst_n`` with nonblocking assignments from code called out of an
+``initial`` block, which the simulator runs as blocking ones (its INITIALDLY warning), at
+the clock edge itself. In the synthesized netlist some ``hclk`` registers then took the
+one-cycle fabric reset at that edge and others one edge later. The resets now change
+0.1 ns after the edge, like every other input the testbench drives, and the run passes on
+both netlists.
+
+The M4.W.3 markers came from the lane's memory vias (see ``runs/lane_routing.rst``,
+S-L7). The ``test_mode`` slew came from the port itself: port buffering passes over
+inputs under case analysis, so the engine's and each lane's ``test_mode`` drove their
+clock gates and the lanes' 23.9 fF pins without a port buffer. Both levels now buffer
+``test_mode`` and ``scan_en`` beside their pins. At the slow corner the lanes'
+``test_mode`` pins see 4 to 25 ps against 0.320 ns.
+
+The spine's 11 chains of 1,227 flops are gone: each of the 32 lane chains starts with
+190 spine flops nearest its lane's pins, which leaves 674 or 675 flops on the spine's own
+chains and 672 on each lane chain. ``make scan-shift`` passes all 52 chains of both
+netlists (54 checks). The crossing entry from ``scan_in`` to the lanes' scan inputs then
+matched nothing, and equivalence found the 32 lane scan inputs driven by spine flops
+instead of the ports. The entry was dropped, and the scan insertion entry holds those
+pins as it holds ``scan_en``.
+
+The new boundary check (``make lane-boundary``) found the paths into the lanes at the
+slow corner with the lane's register clocked up to 56 ps before the spine's, against
+50 ps. The tree balances the spine to the lane's clock pin plus the view's insertion
+delay, which is that of the lane's latest register, late-derated, while the lane's
+registers at its pins are among its earliest. E18 put two BUFx4 in front of each lane's
+clock pin after the tree and overshot, E19 one:
+
+=====  ===========================  =============================  ===============
+Run    Lane clock pin delay         Boundary skew, slow corner     Flat hold (FF)
+=====  ===========================  =============================  ===============
+E17    none                         -64.5 to +58.9 ps              +0.6 ps
+E18    two BUFx4                    -42.9 to +52.3 ps              n/a
+E19    one BUFx4                    -21.4 to +21.6 ps              +8.9 ps
+=====  ===========================  =============================  ===============
+
+E17's figures come from its layout (the S-E5 run); the layout rebuilt with the other
+fixes but no delay had -56.0 ps. With E19 every corner passes: insertion delay within
+13.2 ps of the view, skew within 26.4 ps at the fast corner.
+
+S-E6 is the whole sign-off run on the layout that ``make gds`` rebuilds from the commit
+that followed it, with ``--record``, after S-L7 had passed. An earlier run on the same
+layout failed only equivalence and the RTL check (the 32 lane scan inputs) and led to the
+last change of the scan insertion entry. S-E6 gives SIGNOFF PASS, 29 checks passed::
+
+   PASS  slack        36 of 36 items passed   (setup +51.1 ps, hold +8.5 ps)
+   PASS  electrical   13 of 13 items passed   (worst slew 0.2231 ns of 0.32, a clock
+                                               gate's test enable)
+   PASS  ir           2 of 2 items passed     (VDD 1.793 %, VSS 1.259 %, at most 2)
+   PASS  clocks       16 of 16 items passed   (port skew 17.7 ps at SS)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed     (13,595 registers, 2,728 macro inputs)
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     4 of 4 items passed     (lines 783 of 783, branches 338 of 338)
+   PASS  mutants      2 of 2 items passed     (29 of 30, 17 of 20)
+   PASS  power        4 of 4 items passed     (241.6 mW, the four lanes' runs included)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop now counts the lanes' current, which S-E5 had left out (25.3 mW then), so the
+engine's figure rose from 0.83% to 1.79% on VDD; with the lane's 0.66% the sum is 2.45%
+(``make check-totals``). On the same layout ``make flat-timing`` meets every corner and
+mode (setup +25.7 ps at the slow corner, hold +8.9 ps at the fast corner), ``make
+lane-boundary``, ``make check-floorplan`` and ``make scan-shift`` pass.
+
+=======  =========  ========  ========  =========  ========  =====================
+Run      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Router violations
+=======  =========  ========  ========  =========  ========  =====================
+E19      flat       +25.7     0         +8.9       0         0
+S-E6     sign-off   +51.1     0         +8.5       0         0 DRC markers
+=======  =========  ========  ========  =========  ========  =====================
+
+The mutation runs of both levels left survivors (one of 30 and three of 20 here, one and
+two in S-L7); ``runs/mutants.rst`` takes them up.

@@ -23,6 +23,10 @@ L9     lane     route      +30.9     0            +9.9       0         0      23
 E17    engine   route      +40.7     0            +15.0      0         0      n/a                    routed engine, 10,560 hold buffers
 S-L6   lane     sign-off   +27.5     0            +11.0      0         0      24,937 cells (56.3%)   SIGNOFF PASS
 S-E5   engine   sign-off   +55.8     0            +10.4      0         4,329  8,872 um2 of cells     FAIL: slew, gate sim, M4.W.3
+S-L7   lane     sign-off   +27.7     0            +11.2      0         0      3,408 um2 of cells     PASS: memory vias, port buffer
+E18    engine   route      n/a       n/a          n/a        0         0      n/a                    two buffers at lane clock pins
+E19    engine   flat       +25.7     0            +8.9       0         0      n/a                    one buffer at lane clock pins
+S-E6   engine   sign-off   +51.1     0            +8.5       0         0      8,756 um2 of cells     SIGNOFF PASS
 =====  =======  =========  ========  ===========  =========  ========  =====  =====================  ==================================
 
 Records
@@ -30,10 +34,10 @@ Records
 
 * ``engine_placement.rst``: runs E1 to E5, the spine width and the sorted queue.
 * ``lane_placement.rst``: run L1.
-* ``lane_routing.rst``: the lane's routing runs and its sign-off runs up to S-L6.
-* ``engine_routing.rst``: the engine's routing runs, its sign-off runs up to S-E5, and the
-  flat timing of the assembled engine.
+* ``lane_routing.rst``: the lane's routing runs and its sign-off runs up to S-L7.
+* ``engine_routing.rst``: the engine's routing runs, its sign-off runs up to S-E6, the
+  flat timing of the assembled engine and the lane boundary runs E18 and E19.
 
 Pictures: ``lane_final.png`` and ``engine_final.png``, the final layouts of the sign-off
-runs S-L6 and S-E5 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
+runs S-L7 and S-E6 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
 ``make pictures`` with the fill cells and without wires.
