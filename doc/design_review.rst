@@ -107,8 +107,11 @@ covers it.
        buses.
      - medium
      - Every engine register is balanced to the lane clock pin plus the lane's insertion
-       delay.
-     - flat timing at FF with hold buffers counted in the run record
+       delay. Once the tree is built, one buffer in front of each lane's clock pin takes
+       up the difference between the view's insertion delay (its latest register) and
+       that of the lane's registers at its pins.
+     - flat timing at FF with hold buffers counted in the run record; ``make
+       lane-boundary`` at every corner (run E19)
    * - BUD-4
      - A 155 x 130 um lane outline gives 54% utilization, not 52%.
      - low

@@ -37,6 +37,7 @@ Records
 * ``lane_routing.rst``: the lane's routing runs and its sign-off runs up to S-L7.
 * ``engine_routing.rst``: the engine's routing runs, its sign-off runs up to S-E6, the
   flat timing of the assembled engine and the lane boundary runs E18 and E19.
+* ``mutants.rst``: the mutants that survived S-L7 and S-E6, and the hand-off check.
 
 Pictures: ``lane_final.png`` and ``engine_final.png``, the final layouts of the sign-off
 runs S-L7 and S-E6 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
