@@ -150,3 +150,15 @@ S-E6     sign-off   +51.1     0         +8.5       0         0 DRC markers
 
 The mutation runs of both levels left survivors (one of 30 and three of 20 here, one and
 two in S-L7); ``runs/mutants.rst`` takes them up.
+
+Final runs (S-L8, S-E7)
+-----------------------
+
+The testbench then gained the hand-off check of ``runs/mutants.rst``, so both whole
+sign-off runs were repeated, the lane's first, on the unchanged layouts and the final
+commit, with ``--record``. Both give SIGNOFF PASS with the figures of S-L7 and S-E6,
+``runs/signoff.csv`` unchanged. The engine's mutation run now catches 18 of 20 control
+mutants (17 in S-E6) and 29 of 30 in all; the lane's stays at 29 of 30 and 18 of 20::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -92,3 +92,6 @@ that followed it, with ``--record``. It gives SIGNOFF PASS, 27 checks passed::
 
 Not checked by the run: the lane's DRC windows are a sample, so the M4 scan above is the
 only look at the whole lane for M4.W.3; the engine's run samples the lanes again.
+
+S-L8 repeated S-L7 on the final commit, whose testbench holds one more check; its figures
+are those of S-L7 (``runs/engine_routing.rst``, final runs).

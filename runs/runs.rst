@@ -27,6 +27,8 @@ S-L7   lane     sign-off   +27.7     0            +11.2      0         0      3,
 E18    engine   route      n/a       n/a          n/a        0         0      n/a                    two buffers at lane clock pins
 E19    engine   flat       +25.7     0            +8.9       0         0      n/a                    one buffer at lane clock pins
 S-E6   engine   sign-off   +51.1     0            +8.5       0         0      8,756 um2 of cells     SIGNOFF PASS
+S-L8   lane     sign-off   +27.7     0            +11.2      0         0      3,408 um2 of cells     PASS on the final commit
+S-E7   engine   sign-off   +51.1     0            +8.5       0         0      8,756 um2 of cells     PASS on the final commit
 =====  =======  =========  ========  ===========  =========  ========  =====  =====================  ==================================
 
 Records
@@ -34,11 +36,11 @@ Records
 
 * ``engine_placement.rst``: runs E1 to E5, the spine width and the sorted queue.
 * ``lane_placement.rst``: run L1.
-* ``lane_routing.rst``: the lane's routing runs and its sign-off runs up to S-L7.
-* ``engine_routing.rst``: the engine's routing runs, its sign-off runs up to S-E6, the
+* ``lane_routing.rst``: the lane's routing runs and its sign-off runs up to S-L8.
+* ``engine_routing.rst``: the engine's routing runs, its sign-off runs up to S-E7, the
   flat timing of the assembled engine and the lane boundary runs E18 and E19.
 * ``mutants.rst``: the mutants that survived S-L7 and S-E6, and the hand-off check.
 
 Pictures: ``lane_final.png`` and ``engine_final.png``, the final layouts of the sign-off
-runs S-L7 and S-E6 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
+runs S-L8 and S-E7 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
 ``make pictures`` with the fill cells and without wires.
