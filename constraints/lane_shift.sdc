@@ -25,10 +25,30 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Tester budgets
+# Spine stage budgets in shift, one pair of delays for each lane pin group
+source constraints/lane_budgets.tcl
 set core [at_mean_arrival clk]
-set signal_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode}]]
-set_input_delay {*}$core -max 3000 $signal_inputs
-set_input_delay {*}$core -min 0 $signal_inputs
-set_output_delay {*}$core -max 3000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+dict for {group budget} $lane_pin_groups {
+  set group_ports [get_ports [dict get $budget ports]]
+  set inputs [get_ports -quiet -filter "direction == input" $group_ports]
+  set outputs [get_ports -quiet -filter "direction == output" $group_ports]
+  foreach direction {input output} {
+    set delays [dict get $budget $direction]
+    if {[dict exists $budget shift_$direction]} {
+      set delays [dict get $budget shift_$direction]
+    } elseif {[llength $delays] == 2} {
+      set delays [list [lindex $delays 0] 3000]
+    }
+    dict set shift_delays $direction $delays
+  }
+  lassign [dict get $shift_delays input] input_min input_max
+  lassign [dict get $shift_delays output] output_min output_max
+  if {[llength $inputs] > 0} {
+    set_input_delay {*}$core -max $input_max $inputs
+    set_input_delay {*}$core -min $input_min $inputs
+  }
+  if {[llength $outputs] > 0} {
+    set_output_delay {*}$core -max $output_max $outputs
+    set_output_delay {*}$core -min $output_min $outputs
+  }
+}

@@ -540,24 +540,56 @@ is 0 for every port.
 Port budgets of the lane pin groups
 -----------------------------------
 
-Every lane input comes from a spine stage register placed beside the lane's pin group, and
-every lane output goes to such a register. The spine's share of each of these paths is
-400 ps (its register's clock-to-output and the wire, or the wire and its register's setup).
-The lane keeps 943 - 28 - 400 = 515 ps for its own side, which is only the wire and buffer
-between its pin and its boundary register, because every lane input is registered before
-any logic and every lane output comes from a register. The lane's constraints therefore set
-an input and output delay of 400 ps (minimum 0) on ``clk`` for every signal port.
+Every lane input is driven by a spine register and every lane output is taken by one. The
+budget of a lane pin group is the spine's share of these paths, counted the way the lane's
+constraints count it, from the lane's mean clock arrival. For an input it ends at the
+lane's first cell, and for an output it starts at the lane's last cell and ends at the
+spine register's required time. The share holds the spine register's clock-to-output (or
+its setup), the wire from its placed position to the lane pin, and the skew between its
+clock and the lane's mean arrival, which the lane-boundary check keeps within 50 ps.
 
-=====================  ================================================================
-Lane pin group         Ports (400 ps spine share, minimum 0, on ``clk``)
-=====================  ================================================================
-Returns                ret_valid, ret_data, ret_tag, ret_ready
-Metadata               meta_write, meta_slot, meta_index, meta_qid, meta_coarse, meta_release
-Table load             table_write, table_select, table_row, table_data
-Live queries           live_slot0, live_slot1, live_threshold0, live_threshold1, hold
-Results and errors     done_valid, done_survive, done_qid, done_index, done_distance, error_digit, error_tag
-Reset and test         reset_in, test_mode, scan_en, scan_in, scan_out
-=====================  ================================================================
+The shares were measured by flat timing of the assembled engine (run E19) at the slow,
+typical and fast corners, over the four lanes. Each budget widens the measured range by
+10 ps at the minimum and 25 ps at the maximum, rounded out to 5 ps, so that a spine that
+is placed again still meets it. Flat timing measures the shares again on every build and
+fails where one leaves its budget. The budgets are set in ``constraints/lane_budgets.tcl``
+and listed for sign-off in the lane's configuration.
+
+=====================  ===========================  ===============  ==============  ================  ==============
+Lane pin group         Ports                        Input share      Input budget    Output share      Output budget
+=====================  ===========================  ===============  ==============  ================  ==============
+Returns                ret_valid, ret_data,         63 to 551 ps     50 to 580 ps    32 to 391 ps      20 to 420 ps
+                       ret_tag, ret_ready
+Metadata               meta_write, meta_slot,       54 to 344 ps     40 to 370 ps    0 to 92 ps        -15 to 120 ps
+                       meta_index, meta_qid,
+                       meta_coarse, meta_release
+Table load             table_write, table_select,   54 to 190 ps     40 to 215 ps    none              none
+                       table_row, table_data
+Live queries           live_slot0, live_slot1,      56 to 182 ps     45 to 210 ps    none              none
+                       live_threshold0,
+                       live_threshold1, hold
+Results and errors     done_valid, done_survive,    none             none            -10 to 571 ps     -20 to 600 ps
+                       done_qid, done_index,
+                       done_distance, error_digit,
+                       error_tag
+Reset and scan         reset_in, scan_in, scan_out  59 to 497 ps     45 to 525 ps    see below         0 to 400 ps
+=====================  ===========================  ===============  ==============  ================  ==============
+
+The minimum of every input group is above 0, because the spine's register and wire give
+at least 54 ps after the lane's mean arrival even at the fast corner. The lane therefore
+keeps no hold margin of its own at its inputs. A negative output minimum means that the
+spine register takes its data up to 10 ps after the lane's mean arrival plus the hold
+uncertainty, so the lane must hold those outputs that much longer. The largest shares
+belong to the upper lanes (2 and 3) at the slow corner, whose return buses, results and
+reset cross most of the spine. With the returns' 580 ps the lane keeps 943 - 28 - 580 =
+335 ps for the wire and buffer between its pins and its input registers.
+
+In scan shift every group keeps its functional minimum and takes 3,000 ps as its maximum.
+The scan outputs are the exception, because each lane chain goes on to an engine scan
+output and its 3,000 ps tester budget: their measured share is 111 to 3,728 ps and their
+budget 100 to 3,760 ps. ``test_mode`` and ``scan_en`` are held by case analysis in both
+modes and carry no budget. In the functional mode the scan outputs carry no data and keep
+0 to 400 ps.
 
 IR drop and power density
 -------------------------

@@ -52,3 +52,142 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 if {![info exists ::env(FLAT_QUIET)]} { report_checks -path_delay max -group_path_count 3 -digits 1 }
 if {![info exists ::env(FLAT_QUIET)]} { report_checks -path_delay min -group_path_count 3 -digits 1 }
+
+# Spine share of each lane pin group against its budget
+# The share is what the spine takes of a path across the lane boundary, counted from the
+# lane's mean clock arrival as the lane's constraints count it: the arrival at the lane's
+# first cell of an input, and for an output what the spine's register needs after the
+# lane's last cell. The mean is taken over the lane's registers.
+set budget_file constraints/lane_budgets.tcl
+if {[info exists ::env(FLAT_BUDGETS)]} {
+  set budget_file $::env(FLAT_BUDGETS)
+}
+source $budget_file
+set period [get_property [get_clocks clk] period]
+# the lane's clock uncertainty, as its constraints set it
+set setup_uncertainty 28.0
+set hold_uncertainty 8.0
+set failures 0
+
+# Earliest and latest of a pin's rise and fall values, and the required times
+proc pin_value {pin property pick} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {$value ne "" && [string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$pick {*}$values]
+}
+
+puts [format "%-8s %-13s %-6s %9s %9s %9s %9s   %s" lane group pins "in min" "in max" "out min" "out max" "budget in / out"]
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set clock_pins [get_pins -of_objects [get_cells $lane/* -filter "ref_name =~ SDF*"] -filter "direction == input && name == CLK"]
+  set early 0.0
+  set late 0.0
+  foreach pin $clock_pins {
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  }
+  set early [expr {$early / [llength $clock_pins]}]
+  set late [expr {$late / [llength $clock_pins]}]
+  puts [format "%s mean clock arrival %.1f ps early, %.1f ps late, over %d registers" $lane $early $late [llength $clock_pins]]
+
+  dict for {group budget} $lane_pin_groups {
+    lassign [dict get $budget input] input_min input_max
+    lassign [dict get $budget output] output_min output_max
+    if {$mode eq "shift"} {
+      if {$input_max ne ""} {
+        set input_max 3000
+      }
+      if {$output_max ne ""} {
+        set output_max 3000
+      }
+      if {[dict exists $budget shift_input]} {
+        lassign [dict get $budget shift_input] input_min input_max
+      }
+      if {[dict exists $budget shift_output]} {
+        lassign [dict get $budget shift_output] output_min output_max
+      }
+    }
+    set shares [dict create in_min "" in_max "" out_min "" out_max ""]
+    set timed 0
+    foreach port [dict get $budget ports] {
+      foreach boundary [get_pins -quiet $lane/$port] {
+        set port_name [string range [get_full_name $boundary] [string length $lane/] end]
+        set net [get_nets -quiet $lane/$port_name]
+        if {$net eq ""} continue
+        set direction [get_property $boundary direction]
+        foreach leaf [get_pins -quiet -of_objects $net] {
+          if {[get_property $leaf is_hierarchical]} continue
+          if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
+            set arrival_min [pin_value $leaf arrival_min min]
+            set arrival_max [pin_value $leaf arrival_max max]
+            if {$arrival_min eq "" || $arrival_max eq ""} continue
+            incr timed
+            set share_min [expr {$arrival_min - $early}]
+            set share_max [expr {$arrival_max - $late}]
+            if {[dict get $shares in_min] eq "" || $share_min < [dict get $shares in_min]} {
+              dict set shares in_min $share_min
+            }
+            if {[dict get $shares in_max] eq "" || $share_max > [dict get $shares in_max]} {
+              dict set shares in_max $share_max
+            }
+          }
+          if {$direction eq "output" && [get_property $leaf direction] eq "output"} {
+            set arrival_min [pin_value $leaf arrival_min min]
+            set arrival_max [pin_value $leaf arrival_max max]
+            set slack_min [pin_value $leaf slack_min min]
+            set slack_max [pin_value $leaf slack_max min]
+            if {$arrival_min eq "" || $slack_min eq "" || $arrival_max eq "" || $slack_max eq ""} continue
+            incr timed
+            set required_late [expr {$arrival_max + $slack_max}]
+            set required_early [expr {$arrival_min - $slack_min}]
+            set share_max [expr {$early + $period - $setup_uncertainty - $required_late}]
+            set share_min [expr {$late + $hold_uncertainty - $required_early}]
+            if {[dict get $shares out_min] eq "" || $share_min < [dict get $shares out_min]} {
+              dict set shares out_min $share_min
+            }
+            if {[dict get $shares out_max] eq "" || $share_max > [dict get $shares out_max]} {
+              dict set shares out_max $share_max
+            }
+          }
+        }
+      }
+    }
+    set shown {}
+    foreach key {in_min in_max out_min out_max} {
+      set value [dict get $shares $key]
+      lappend shown [expr {$value eq "" ? "-" : [format %.1f $value]}]
+    }
+    puts [format "%-8s %-13s %6d %9s %9s %9s %9s   %s-%s / %s-%s" $lane $group $timed {*}$shown \
+      $input_min $input_max $output_min $output_max]
+    if {$timed == 0} {
+      puts "FAIL $lane $group: no timed pin"
+      incr failures
+      continue
+    }
+    foreach {key bound sense} [list in_min $input_min ge in_max $input_max le out_min $output_min ge out_max $output_max le] {
+      set value [dict get $shares $key]
+      if {$value eq ""} continue
+      if {$bound eq ""} {
+        puts "FAIL $lane $group: $key share measured but no budget given"
+        incr failures
+        continue
+      }
+      if {($sense eq "ge" && $value < $bound) || ($sense eq "le" && $value > $bound)} {
+        puts [format "FAIL %s %s %s share %.1f ps against budget %s ps" $lane $group $key $value $bound]
+        incr failures
+      }
+    }
+  }
+}
+if {$failures > 0} {
+  puts "Lane pin-group budgets, corner $corner, mode $mode: FAIL ($failures)"
+  exit 1
+}
+puts "Lane pin-group budgets, corner $corner, mode $mode: PASS"

@@ -1,0 +1,39 @@
+# Lane pin-group budgets
+# Spine share of each path across the lane boundary, in ps on clk from the lane's mean
+# clock arrival: input and output delay, each as {minimum maximum}. Scan shift takes the
+# functional minimum and 3,000 ps as maximum unless a group gives its own shift values.
+# A group without ports in one direction gives {} there. The derivation and the measured
+# shares are in the specification, section Port budgets of the lane pin groups.
+set lane_pin_groups {
+  returns {
+    ports {ret_valid ret_data[*] ret_tag[*] ret_ready}
+    input {50 580}
+    output {20 420}
+  }
+  metadata {
+    ports {meta_write meta_slot[*] meta_index[*] meta_qid meta_coarse[*] meta_release}
+    input {40 370}
+    output {-15 120}
+  }
+  table_load {
+    ports {table_write table_select[*] table_row[*] table_data[*]}
+    input {40 215}
+    output {}
+  }
+  live_queries {
+    ports {live_slot0[*] live_slot1[*] live_threshold0[*] live_threshold1[*] hold}
+    input {45 210}
+    output {}
+  }
+  results {
+    ports {done_valid done_survive done_qid done_index[*] done_distance[*] error_digit error_tag}
+    input {}
+    output {-20 600}
+  }
+  reset_test {
+    ports {reset_in scan_in[*] scan_out[*]}
+    input {45 525}
+    output {0 400}
+    shift_output {100 3760}
+  }
+}
