@@ -34,7 +34,7 @@ LANE_FLOW = $(call flow,lane,VERILOG_FILES="$(abspath $(LANE_RTL))" $(1))
 LANE_SETTINGS := flow/lane/config.mk flow/common/stages.mk tools/tools.mk
 
 # Lane synthesis
-$(LANE)/synth.sum: $(LANE_RTL) constraints/lane_func.sdc tools/synth.tcl $(LANE_SETTINGS) FORCE
+$(LANE)/synth.sum: $(LANE_RTL) constraints/lane_func.sdc constraints/lane_budgets.tcl tools/synth.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE)/synth.sum
@@ -75,7 +75,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE)/place.sum
 lane-place: $(LANE_RESULTS)/3_place.odb
 
 # Lane clock tree, with its repair against the built tree
-LANE_CTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/lane_func.sdc
+LANE_CTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_repair.tcl constraints/lane_func.sdc constraints/lane_budgets.tcl
 
 $(LANE)/cts.sum: $(LANE_RESULTS)/3_place.odb $(LANE_CTS) $(LANE_SETTINGS) FORCE
 	$(checksum)
@@ -87,7 +87,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Lane global route, detailed route and fill cells
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl
 	$(call LANE_FLOW,do-5_1_grt)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
@@ -120,7 +120,7 @@ lane-gds: $(LANE)/final/lane.gds
 # without the drivers, whose delay the views would otherwise count into every arc
 LANE_VIEWS := $(LANE)/views
 
-$(LANE_VIEWS)/lane_views.sdc: constraints/lane_func.sdc
+$(LANE_VIEWS)/lane_views.sdc: constraints/lane_func.sdc constraints/lane_budgets.tcl
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
@@ -186,7 +186,7 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE)/place.sum
 engine-place: $(ENGINE_RESULTS)/3_place.odb
 
 # Engine clock tree, with its repair against the built tree
-ENGINE_CTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl constraints/engine_func.sdc
+ENGINE_CTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/hold_repair.tcl constraints/engine_func.sdc
 
 $(ENGINE)/cts.sum: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_CTS) $(ENGINE_SETTINGS) FORCE
 	$(checksum)
@@ -198,7 +198,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
 # Engine global route, detailed route and fill cells
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl
 	$(call ENGINE_FLOW,do-5_1_grt)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -295,6 +295,20 @@ early-engine: $(ENGINE_RESULTS)/3_place.def
 equiv-lane: $(LANE_RESULTS)/6_final.odb
 	$(call LANE_FLOW,do-equivalence EQUIVALENCE_STAGE=6_final EQUIVALENCE_CLOCKS="'clk'" EQUIVALENCE_BUDGET=900 \
 	  EQUIVALENCE_REMOVE_PORTS=scan_out)
+
+# Hold repair cells by endpoint class and placed cells of both final levels, one corner
+# a session
+CENSUS_RUN = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/hold_census.tcl CENSUS_CORNER=$(3) CENSUS_LIBS='$(4)' \
+  CENSUS_DB=$(CURDIR)/$($(1)_RESULTS)/6_final.odb CENSUS_SPEF=$(CURDIR)/$(BUILD)/$(2)/final/$(2).spef) \
+  > $(BUILD)/$(2)/hold_census_$(3).log 2>&1
+
+.PHONY: hold-census
+hold-census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
+	$(call CENSUS_RUN,LANE,lane,slow,$$(SLOW_LIB_FILES))
+	$(call CENSUS_RUN,LANE,lane,fast,$$(FAST_LIB_FILES))
+	$(call CENSUS_RUN,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call CENSUS_RUN,ENGINE,engine,fast,$$(FAST_LIB_FILES))
+	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,lane engine,$(foreach corner,slow fast,$(BUILD)/$(level)/hold_census_$(corner).log))
 
 # Floorplan and scan targets of both placed levels
 CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl

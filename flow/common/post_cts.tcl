@@ -1,4 +1,5 @@
 # Clock tree completion and repair
+source [file join [file dirname [info script]] hold_repair.tcl]
 set block [ord::get_db_block]
 
 # Clock port at the root of a net, back through buffers, inverters and clock gates
@@ -146,9 +147,12 @@ source $::env(FLOW_SDC)
 # Free the scan enable, so that shift paths get hold repair too
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
-# Repair setup and hold on the tree
+# Repair setup, then hold with the delay cells, on the tree
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+with_delay_cells {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -78,11 +78,15 @@ export CTS_DETACHED_PINS = clk wclk rclk
 export CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Repair margins
-# Port budgets count from the register nearest the mean clock arrival, which sign-off
-# picks from extracted wires and the flow from estimates. They differed by enough to
-# leave a lane input 9 ps short of hold with an 8 ps margin.
+# The hold margin covers what the flow's wires leave out against sign-off's extraction.
+# With the budgets' reference picked on estimated wires, sign-off found hold 3.8 ps (lane)
+# and 6.5 ps (engine) worse than the flow; the reference accounted for 2.7 and 6 ps of
+# that, and is now taken again on global routes.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
+
+# Delay cells, barred from synthesis and setup repair, for hold repair only
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route repair, with the router's own options
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_options.tcl
