@@ -1,10 +1,18 @@
 # Router repair options
-# Hold repair pads ends that already meet the margin unless it keeps nothing in hand
-# there. At the engine's global route that padding took 4,100 of 6,500 hold buffers.
+source [file join [file dirname [info script]] .. flow common hold_repair.tcl]
+
+# Repair on global routes: port budgets taken again from the routes, setup, then hold
+# with the delay cells. Hold repair pads ends that already meet the margin unless it
+# keeps nothing in hand there. At the engine's global route that padding took 4,100 of
+# 6,500 hold buffers.
 if {[info commands repair_timing_flow] eq ""} {
   rename repair_timing_helper repair_timing_flow
   proc repair_timing_helper {args} {
-    repair_timing_flow -hold_missed_only {*}$args
+    budgets_from_routes
+    repair_timing_flow -setup {*}$args
+    with_delay_cells {
+      repair_timing_flow -hold -hold_missed_only {*}$args
+    }
   }
 }
 
