@@ -313,15 +313,12 @@ check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb check-floorplan-lane
 check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
 	! $(call CHECK_FLOORPLAN,lane,$<,tests/cases/floorplan_bad_lane.mk)
 
-# Layout pictures of the final levels, drawn by OpenROAD from the DEF
-PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" PICTURE_RESOLUTION=0.2 \
-  PICTURE_FILE=$(BUILD)/$(3).png openroad -exit scripts/picture.tcl > $(BUILD)/$(3).log 2>&1 && \
-  convert $(BUILD)/$(3).png -resize 600x runs/$(3).png
-
+# Layout pictures of the final levels, cells coloured by unit
 .PHONY: pictures
 pictures: $(LANE)/final/lane.def $(ENGINE)/final/engine.def
-	$(call PICTURE,$(LANE)/final/lane.def,,lane_final)
-	$(call PICTURE,$(ENGINE)/final/engine.def,$(LANE_VIEWS)/lane.lef,engine_final)
+	python3 scripts/unit_picture.py lane $(LANE)/final/lane.def --out runs/lane_units.png
+	python3 scripts/unit_picture.py engine $(ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
+	  --lane-lef $(LANE_VIEWS)/lane.lef --out runs/engine_units.png
 
 # Generated test inputs equal what their generator writes now
 .PHONY: check-cases

@@ -41,6 +41,19 @@ Records
   flat timing of the assembled engine and the lane boundary runs E18 and E19.
 * ``mutants.rst``: the mutants that survived S-L7 and S-E6, and the hand-off check.
 
-Pictures: ``lane_final.png`` and ``engine_final.png``, the final layouts of the sign-off
-runs S-L8 and S-E7 (``runs/lane_routing.rst``, ``runs/engine_routing.rst``), drawn by
-``make pictures`` with the fill cells and without wires.
+Pictures: ``engine_units.png`` shows the engine of the sign-off run S-E7 with the lanes of
+S-L8, and ``lane_units.png`` the lane of S-L8 (``runs/engine_routing.rst``,
+``runs/lane_routing.rst``). ``make pictures`` draws both from the final DEFs, without
+wires and fill cells, and with the tap cells faint. Each cell is coloured by the unit in
+its instance name. Logic that synthesis left without a hierarchical name takes the unit
+it drives through its signal nets, or else the unit that drives it. Clock-tree, repair
+and port buffers are grey. The legend gives the cell count of each unit.
+
+In the engine picture the lanes' cells and memories are placed from the lane's DEF into
+each instance, mirrored for lanes 1 and 3 (MY), and a light strip marks the pin edge of
+every memory. The picture gives no colour of their own to the reset synchronizer, which
+is counted with the foot, or to the threshold table and the query-load port, which are
+counted with the intake. The sorted queue and the output buffer sit in the foot band
+under the lanes, with the merge in the middle of the spine and the intake below it. In
+the lane picture the port registers at the lane's top level are counted with the return
+FIFO, and each of the five slices sits at the pin edge of its table.
