@@ -213,13 +213,33 @@ foreach head $heads {
   }
 }
 
-# Report the counts
-set placed 0
+# Report the placed cells by kind, fill and tap cells and hardened blocks left out
+set kinds {}
+set hold_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP BLOCK} || [string match TAPCELL* [$master getName]]} continue
-  incr placed
+  if {[$master isFiller] || [$master getType] eq "BLOCK" || [string match TAPCELL* [$master getName]]} continue
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name]} {
+    set kind hold
+    dict incr hold_masters [$master getName]
+  } elseif {[regexp {^(clkbuf|clkload|clkinv|cts)} $name]} {
+    set kind clock
+  } elseif {[regexp {^(input|output)[0-9]+$} $name] || [string match port_* $name]} {
+    set kind port
+  } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_|remap|gate_clone|fanout)} $name]} {
+    set kind repair
+  } else {
+    set kind synthesized
+  }
+  dict incr kinds $kind
 }
+set placed 0
+dict for {kind count} $kinds {
+  incr placed $count
+}
+puts "Placed cells: $placed ([join [lmap {kind count} $kinds {string cat $kind " " $count}] {, }])"
+puts "Hold cells by master: $hold_masters"
 puts [format "Hold cells: %d of %d placed cells (%.1f%%), %.1f um2" $hold_cells $placed \
   [expr {100.0 * $hold_cells / $placed}] $hold_area]
 puts [format "%-22s %7s %9s %9s %10s %10s %10s" class cells "area um2" endpoints "slack ps" "launch ps" "capture ps"]
