@@ -7,33 +7,33 @@
 set lane_pin_groups {
   returns {
     ports {ret_valid ret_data[*] ret_tag[*] ret_ready}
-    input {50 580}
-    output {20 420}
+    input {30 660}
+    output {15 480}
   }
   metadata {
     ports {meta_write meta_slot[*] meta_index[*] meta_qid meta_coarse[*] meta_release}
-    input {40 370}
-    output {-15 120}
+    input {25 480}
+    output {-20 410}
   }
   table_load {
     ports {table_write table_select[*] table_row[*] table_data[*]}
-    input {40 215}
+    input {25 270}
     output {}
   }
   live_queries {
     ports {live_slot0[*] live_slot1[*] live_threshold0[*] live_threshold1[*] hold}
-    input {45 210}
+    input {30 290}
     output {}
   }
   results {
     ports {done_valid done_survive done_qid done_index[*] done_distance[*] error_digit error_tag}
     input {}
-    output {-20 600}
+    output {-25 650}
   }
   reset_test {
     ports {reset_in scan_in[*] scan_out[*]}
-    input {45 525}
+    input {30 620}
     output {0 400}
-    shift_output {100 3760}
+    shift_output {90 3850}
   }
 }

@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it. They
-worked concrete cases through it by hand, in ordinary operation (OP), at limits, errors and
-resets (LIM), and against the area, timing and power budgets (BUD). A second review of the fixed
-plan worked the query lifecycle and the core reset again (R2). The plan was fixed as the
-table shows, and each row names the testbench run (``+test=`` name) or the flow run that
-covers it.
+The review read the plan against the requirements and worked concrete cases through it by
+hand, in ordinary operation (OP), at limits, errors and resets (LIM), and against the area,
+timing and power budgets (BUD). A second reading of the fixed plan worked the query
+lifecycle, the core reset and the clocking of the port registers again (R2). The plan was
+fixed as the table shows, and each row names the testbench run (``+test=`` name) or the
+flow run that covers it.
 
 .. list-table::
    :header-rows: 1

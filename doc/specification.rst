@@ -548,46 +548,48 @@ spine register's required time. The share holds the spine register's clock-to-ou
 its setup), the wire from its placed position to the lane pin, and the skew between its
 clock and the lane's mean arrival, which the lane-boundary check keeps within 50 ps.
 
-The shares were measured by flat timing of the assembled engine (run E19) at the slow,
-typical and fast corners, over the four lanes. Each budget widens the measured range by
-10 ps at the minimum and 25 ps at the maximum, rounded out to 5 ps, so that a spine that
-is placed again still meets it. Flat timing measures the shares again on every build and
-fails where one leaves its budget. The budgets are set in ``constraints/lane_budgets.tcl``
-and listed for sign-off in the lane's configuration.
+The shares were measured by flat timing of the assembled engine at the slow, typical and
+fast corners, over the four lanes and two placements of the spine (runs E19 and E20). The
+spine's side moves with its placement: the metadata output share, whose register sits in
+the intake near the foot, read 92 ps in one and 326 ps in the other. Each budget therefore
+widens the measured range by 15 ps at the minimum and 75 ps at the maximum, rounded out to
+5 ps or 10 ps. Flat timing measures the shares again on every build and fails where one
+leaves its budget. The budgets are set in ``constraints/lane_budgets.tcl`` and listed for
+sign-off in the lane's configuration.
 
 =====================  ===========================  ===============  ==============  ================  ==============
 Lane pin group         Ports                        Input share      Input budget    Output share      Output budget
 =====================  ===========================  ===============  ==============  ================  ==============
-Returns                ret_valid, ret_data,         63 to 551 ps     50 to 580 ps    32 to 391 ps      20 to 420 ps
+Returns                ret_valid, ret_data,         49 to 576 ps     30 to 660 ps    32 to 403 ps      15 to 480 ps
                        ret_tag, ret_ready
-Metadata               meta_write, meta_slot,       54 to 344 ps     40 to 370 ps    0 to 92 ps        -15 to 120 ps
+Metadata               meta_write, meta_slot,       43 to 404 ps     25 to 480 ps    0 to 326 ps       -20 to 410 ps
                        meta_index, meta_qid,
                        meta_coarse, meta_release
-Table load             table_write, table_select,   54 to 190 ps     40 to 215 ps    none              none
+Table load             table_write, table_select,   43 to 190 ps     25 to 270 ps    none              none
                        table_row, table_data
-Live queries           live_slot0, live_slot1,      56 to 182 ps     45 to 210 ps    none              none
+Live queries           live_slot0, live_slot1,      47 to 208 ps     30 to 290 ps    none              none
                        live_threshold0,
                        live_threshold1, hold
-Results and errors     done_valid, done_survive,    none             none            -10 to 571 ps     -20 to 600 ps
+Results and errors     done_valid, done_survive,    none             none            -10 to 571 ps     -25 to 650 ps
                        done_qid, done_index,
                        done_distance, error_digit,
                        error_tag
-Reset and scan         reset_in, scan_in, scan_out  59 to 497 ps     45 to 525 ps    see below         0 to 400 ps
+Reset and scan         reset_in, scan_in, scan_out  49 to 542 ps     30 to 620 ps    see below         0 to 400 ps
 =====================  ===========================  ===============  ==============  ================  ==============
 
 The minimum of every input group is above 0, because the spine's register and wire give
-at least 54 ps after the lane's mean arrival even at the fast corner. The lane therefore
-keeps no hold margin of its own at its inputs. A negative output minimum means that the
-spine register takes its data up to 10 ps after the lane's mean arrival plus the hold
+at least 43 ps after the lane's mean arrival even at the fast corner. The lane therefore
+needs almost no hold cells at its inputs. A negative output minimum means that the spine
+register takes its data up to 10 ps after the lane's mean arrival plus the hold
 uncertainty, so the lane must hold those outputs that much longer. The largest shares
 belong to the upper lanes (2 and 3) at the slow corner, whose return buses, results and
-reset cross most of the spine. With the returns' 580 ps the lane keeps 943 - 28 - 580 =
-335 ps for the wire and buffer between its pins and its input registers.
+reset cross most of the spine. With the returns' 660 ps the lane keeps 943 - 28 - 660 =
+255 ps for the wire and buffer between its pins and its input registers.
 
 In scan shift every group keeps its functional minimum and takes 3,000 ps as its maximum.
 The scan outputs are the exception, because each lane chain goes on to an engine scan
-output and its 3,000 ps tester budget: their measured share is 111 to 3,728 ps and their
-budget 100 to 3,760 ps. ``test_mode`` and ``scan_en`` are held by case analysis in both
+output and its 3,000 ps tester budget: their measured share is 108 to 3,770 ps and their
+budget 90 to 3,850 ps. ``test_mode`` and ``scan_en`` are held by case analysis in both
 modes and carry no budget. In the functional mode the scan outputs carry no data and keep
 0 to 400 ps.
 

@@ -297,7 +297,18 @@ foreach {port first last} $::env(SCAN_CHAINS) {
       set net [odb::dbNet_create $block "scan_in\[$bit\]"]
       $in_port connect $net
     }
-    set net [lindex [behind_buffers $net in] 0]
+    lassign [behind_buffers $net in] net in_buffer
+
+    # Give the port a buffer of its own where it has none
+    if {$in_buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "scan_in_buffer_$bit"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_buffered_$bit"]
+      [$buffer findITerm Y] connect $net
+      set box [$in_port getBBox]
+      $buffer setLocation [expr {max([$box xMin] - 2 * $band / 10, 0)}] [$box yMin]
+      $buffer setPlacementStatus PLACED
+    }
 
     # Each flop's QN to the next flop's SI
     set index 0

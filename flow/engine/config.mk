@@ -83,12 +83,12 @@ export CTS_BLOCK_CLOCK_STAGES = 1
 export CTS_BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair margins
-# The hold margin covers what the flow's wires leave out against sign-off's extraction.
-# With the budgets' reference picked on estimated wires, sign-off found hold 3.8 ps (lane)
-# and 6.5 ps (engine) worse than the flow; the reference accounted for 2.7 and 6 ps of
-# that, and is now taken again on global routes.
+# The hold margin covers what the flow's wires leave out against extraction. With the
+# budgets' reference taken again on global routes and a 5 ps margin, the routed engine
+# still read 6.8 ps worse on its extracted wires than in the flow (run E20, a scan input
+# at the fast corner), so the engine keeps 10 ps.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Delay cells, barred from synthesis and setup repair, for hold repair only
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
