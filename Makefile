@@ -226,15 +226,21 @@ $(ENGINE)/final/engine.def $(ENGINE)/final/engine.v $(ENGINE)/final/engine.spef:
 
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
-  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final) \
-  > $(ENGINE)/flat_$(1)_$(2).log 2>&1
+  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
+  > $(ENGINE)/flat_$(1)_$(2)$(5).log 2>&1
 
 .PHONY: flat-timing
 flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
 	$(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
-	grep -h -E "^Flat timing|^worst slack|^tns" $(ENGINE)/flat_*.log
+	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL" $(ENGINE)/flat_*.log
+
+# Show the lane pin-group check failing on a returns minimum that no spine meets
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	! $(call FLAT_RUN,fast,func,$$(FAST_LIB_FILES),FLAT_QUIET=1 FLAT_BUDGETS=$(CURDIR)/tests/cases/lane_budgets_tight.tcl,_bad)
+	grep -E "^FAIL u_lane[0-3] returns in_min" $(ENGINE)/flat_fast_func_bad.log
 
 # Clock skew and insertion delay at the lane boundary, one corner a session, from the
 # final files as they stand
