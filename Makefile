@@ -269,14 +269,17 @@ engine-gds: $(ENGINE)/final/engine.gds
 .PHONY: gds signoff signoff-lane signoff-engine
 gds: lane-gds lane-views engine-gds
 
+# SIGNOFF_FLAGS adds options to both runs, such as --record or --release
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-lane signoff-engine
-	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift
+	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift hold-census
 
 signoff-lane: lane-gds
-	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD)
+	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 signoff-engine: engine-gds signoff-lane
-	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD)
+	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Early sign-off: constraints and taps of the placed layouts
 EARLY_DEFS := $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
