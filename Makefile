@@ -87,7 +87,10 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Lane global route, detailed route and fill cells
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl
+$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl FORCE
+	$(checksum)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
 	$(call LANE_FLOW,do-5_1_grt)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
@@ -198,7 +201,10 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
 # Engine global route, detailed route and fill cells
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl
+$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum
 	$(call ENGINE_FLOW,do-5_1_grt)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -209,7 +215,10 @@ engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 engine-route: $(ENGINE_RESULTS)/5_route.odb
 
 # Engine final database, netlist and GDS with the lane's merged in
-$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
+$(ENGINE)/final.sum: $(ENGINE_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE)/final.sum
 	$(call ENGINE_FLOW,do-finish)
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(LANE)/final/lane.gds
