@@ -233,6 +233,33 @@ $(ENGINE)/final/engine.gds: $(ENGINE_RESULTS)/6_final.gds
 
 $(ENGINE)/final/engine.def $(ENGINE)/final/engine.v $(ENGINE)/final/engine.spef: $(ENGINE)/final/engine.gds ;
 
+# Engine abstract: LEF and one timing view a corner, made like the lane's, each corner
+# with the lane's view of the same corner
+ENGINE_VIEWS := $(ENGINE)/views
+ENGINE_VIEW = $(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/engine/views.tcl VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
+  VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(ENGINE_VIEWS)/engine_views.sdc VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS)) \
+  > $(ENGINE_VIEWS)/views_$(1).log 2>&1
+
+$(ENGINE_VIEWS)/engine_views.sdc: constraints/engine_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(ENGINE)/views.sum: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_VIEWS)/engine_views.sdc flow/engine/views.tcl \
+    $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_typical.lib $(LANE_VIEWS)/lane_fast.lib FORCE
+	$(checksum)
+
+# Write the LEF in the last session, so that it stands only when every corner has its view
+$(ENGINE_VIEWS)/engine.lef: $(ENGINE)/views.sum
+	rm -f $@
+	$(call ENGINE_VIEW,fast,$$(FAST_LIB_FILES))
+	$(call ENGINE_VIEW,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call ENGINE_VIEW,slow,$$(SLOW_LIB_FILES))
+
+$(ENGINE_VIEWS)/engine_slow.lib $(ENGINE_VIEWS)/engine_fast.lib $(ENGINE_VIEWS)/engine_typical.lib: $(ENGINE_VIEWS)/engine.lef ;
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEWS)/engine.lef
+
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
   FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final) \
