@@ -87,7 +87,10 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Lane global route, detailed route and fill cells
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl
+$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl FORCE
+	$(checksum)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
 	$(call LANE_FLOW,do-5_1_grt)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
@@ -198,7 +201,10 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
 # Engine global route, detailed route and fill cells
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl
+$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum
 	$(call ENGINE_FLOW,do-5_1_grt)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -209,7 +215,10 @@ engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 engine-route: $(ENGINE_RESULTS)/5_route.odb
 
 # Engine final database, netlist and GDS with the lane's merged in
-$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
+$(ENGINE)/final.sum: $(ENGINE_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE)/final.sum
 	$(call ENGINE_FLOW,do-finish)
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(LANE)/final/lane.gds
@@ -223,6 +232,33 @@ $(ENGINE)/final/engine.gds: $(ENGINE_RESULTS)/6_final.gds
 	cp $< $@
 
 $(ENGINE)/final/engine.def $(ENGINE)/final/engine.v $(ENGINE)/final/engine.spef: $(ENGINE)/final/engine.gds ;
+
+# Engine abstract: LEF and one timing view a corner, made like the lane's, each corner
+# with the lane's view of the same corner
+ENGINE_VIEWS := $(ENGINE)/views
+ENGINE_VIEW = $(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/engine/views.tcl VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
+  VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(ENGINE_VIEWS)/engine_views.sdc VIEWS_DIR=$(CURDIR)/$(ENGINE_VIEWS)) \
+  > $(ENGINE_VIEWS)/views_$(1).log 2>&1
+
+$(ENGINE_VIEWS)/engine_views.sdc: constraints/engine_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(ENGINE)/views.sum: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_VIEWS)/engine_views.sdc flow/engine/views.tcl \
+    $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_typical.lib $(LANE_VIEWS)/lane_fast.lib FORCE
+	$(checksum)
+
+# Write the LEF in the last session, so that it stands only when every corner has its view
+$(ENGINE_VIEWS)/engine.lef: $(ENGINE)/views.sum
+	rm -f $@
+	$(call ENGINE_VIEW,fast,$$(FAST_LIB_FILES))
+	$(call ENGINE_VIEW,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call ENGINE_VIEW,slow,$$(SLOW_LIB_FILES))
+
+$(ENGINE_VIEWS)/engine_slow.lib $(ENGINE_VIEWS)/engine_fast.lib $(ENGINE_VIEWS)/engine_typical.lib: $(ENGINE_VIEWS)/engine.lef ;
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEWS)/engine.lef
 
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
@@ -265,6 +301,150 @@ lane-boundary-bad:
 .PHONY: engine-gds
 engine-gds: $(ENGINE)/final/engine.gds
 
+# Hand-off to the parent: final databases, merged GDS, views, netlists, parasitics and
+# constraints of both levels, the budget table and the engine's pin order
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+HANDOFF_LANE_VIEWS := $(HANDOFF)/lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/lane_$(corner).lib)
+HANDOFF_ENGINE_VIEWS := $(HANDOFF)/engine.lef $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).lib) \
+  $(HANDOFF)/engine_pins.txt $(HANDOFF)/budgets.txt
+HANDOFF_ITEMS := $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF)/lane.odb $(HANDOFF)/engine.odb \
+  $(HANDOFF)/engine.gds $(HANDOFF)/lane.v $(HANDOFF)/engine.v \
+  $(foreach level,lane engine,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
+    $(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
+PYTHON_EXE ?= python3
+
+# Copy the final databases, netlists and the merged GDS
+$(HANDOFF)/lane.odb: $(LANE_RESULTS)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/engine.odb: $(ENGINE_RESULTS)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/engine.gds: $(ENGINE)/final/engine.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/lane.v: $(LANE)/final/lane.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/engine.v: $(ENGINE)/final/engine.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Copy each level's one extraction to every corner, since the kit has one rule set
+$(HANDOFF)/lane_%.spef: $(LANE)/final/lane.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/engine_%.spef: $(ENGINE)/final/engine.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Copy the views with a header line that names their generator, in place of the router's
+$(HANDOFF)/lane.lef: $(LANE_VIEWS)/lane.lef
+	@mkdir -p $(dir $@)
+	{ echo "# Generated by make lane-views (flow/lane/views.tcl) from the routed lane"; sed '1{/generated-by:/d}' $<; } > $@
+
+$(HANDOFF)/lane_%.lib: $(LANE_VIEWS)/lane_%.lib
+	@mkdir -p $(dir $@)
+	{ echo "/* Generated by make lane-views (flow/lane/views.tcl) from the routed lane */"; sed '1{/generated-by:/d}' $<; } > $@
+
+$(HANDOFF)/engine.lef: $(ENGINE_VIEWS)/engine.lef
+	@mkdir -p $(dir $@)
+	{ echo "# Generated by make engine-views (flow/engine/views.tcl) from the routed engine"; sed '1{/generated-by:/d}' $<; } > $@
+
+$(HANDOFF)/engine_%.lib: $(ENGINE_VIEWS)/engine_%.lib
+	@mkdir -p $(dir $@)
+	{ echo "/* Generated by make engine-views (flow/engine/views.tcl) from the routed engine */"; sed '1{/generated-by:/d}' $<; } > $@
+
+# Sessions on each routed level, redone when their scripts or constraints change
+$(LANE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl constraints/lane.sdc \
+    constraints/lane_func.sdc constraints/lane_shift.sdc FORCE
+	$(checksum)
+
+$(ENGINE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
+    constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc FORCE
+	$(checksum)
+
+# Mean clock arrival at each corner, one corner a session
+HANDOFF_CORNER = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_corner.tcl HANDOFF_CORNER=$(3) \
+  HANDOFF_LIBS='$(4)' HANDOFF_DB=$(CURDIR)/$($(1)_RESULTS)/6_final.odb HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(2)_$(3).spef \
+  HANDOFF_ARRIVAL=$(CURDIR)/$(dir $@)arrival_$(3).txt) > $(dir $@)corner_$(3).log 2>&1
+
+$(LANE)/handoff/arrival.txt: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/lane_$(corner).spef)
+	@mkdir -p $(dir $@)
+	$(call HANDOFF_CORNER,LANE,lane,slow,$$(SLOW_LIB_FILES))
+	$(call HANDOFF_CORNER,LANE,lane,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS))
+	$(call HANDOFF_CORNER,LANE,lane,fast,$$(FAST_LIB_FILES))
+	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
+
+$(ENGINE)/handoff/arrival.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
+	@mkdir -p $(dir $@)
+	$(call HANDOFF_CORNER,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call HANDOFF_CORNER,ENGINE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_CORNER,ENGINE,engine,fast,$$(FAST_LIB_FILES))
+	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
+
+# Constraints of each mode as the timer holds them after the tree, all corners loaded
+HANDOFF_SDC = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl MODE=$(3) \
+  HANDOFF_LIBS_slow='$$(SLOW_LIB_FILES)' HANDOFF_LIBS_typical='$(4)' HANDOFF_LIBS_fast='$$(FAST_LIB_FILES)' \
+  HANDOFF_DB=$(CURDIR)/$($(1)_RESULTS)/6_final.odb \
+  $(foreach corner,$(CORNERS),HANDOFF_SPEF_$(corner)=$(CURDIR)/$(HANDOFF)/$(2)_$(corner).spef) \
+  HANDOFF_SDC=$(CURDIR)/$@) > $($(1))/handoff/sdc_$(3).log 2>&1
+
+$(HANDOFF)/lane_%.sdc: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb $(foreach corner,$(CORNERS),$(HANDOFF)/lane_$(corner).spef)
+	@mkdir -p $(LANE)/handoff
+	$(call HANDOFF_SDC,LANE,lane,$*,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS))
+
+$(HANDOFF)/engine_%.sdc: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
+    $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
+	@mkdir -p $(ENGINE)/handoff
+	$(call HANDOFF_SDC,ENGINE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+
+# Engine pins in the memory controller's order, from the final layout
+$(HANDOFF)/engine_pins.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb
+	@mkdir -p $(ENGINE)/handoff
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
+	  HANDOFF_PINS=$(CURDIR)/$@) > $(ENGINE)/handoff/pins.log 2>&1
+
+# Budget table of both levels, with the integrator's lane groups once they exist. The
+# checksum notices the lane budget file coming and going.
+$(ENGINE)/handoff/budgets.sum: scripts/handoff_budgets.tcl $(wildcard constraints/lane_budgets.tcl) FORCE
+	$(checksum)
+
+$(HANDOFF)/budgets.txt: $(ENGINE)/handoff/budgets.sum \
+    $(HANDOFF)/lane_func.sdc $(HANDOFF)/engine_func.sdc $(HANDOFF)/lane.lef $(HANDOFF)/engine.lef \
+    $(LANE)/handoff/arrival.txt $(ENGINE)/handoff/arrival.txt
+	BUDGET_TABLE=$@ BUDGET_LANE_SDC=$(HANDOFF)/lane_func.sdc BUDGET_LANE_LEF=$(HANDOFF)/lane.lef \
+	  BUDGET_LANE_ARRIVAL=$(LANE)/handoff/arrival.txt BUDGET_ENGINE_SDC=$(HANDOFF)/engine_func.sdc \
+	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(ENGINE)/handoff/arrival.txt \
+	  tclsh scripts/handoff_budgets.tcl
+
+# Collect, write the manifest and check the hand-off
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --build $(BUILD) $(HANDOFF_ITEMS)
+
+.PHONY: handoff handoff-bad handoff-update
+handoff: gds engine-views $(HANDOFF_ITEMS)
+	$(HANDOFF_MANIFEST)
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)
+
+# Show the check failing on a pin-order file with two pins swapped
+handoff-bad: $(HANDOFF_ITEMS)
+	$(HANDOFF_MANIFEST)
+	$(PYTHON_EXE) scripts/check_handoff.py --pins tests/cases/handoff_pins_swapped.txt $(HANDOFF) \
+	  > $(BUILD)/handoff_bad.log 2>&1; status=$$?; cat $(BUILD)/handoff_bad.log; test $$status -ne 0
+	grep -q "^FAIL pin order" $(BUILD)/handoff_bad.log
+
+# Copy the small hand-off files of this build into the repository
+handoff-update: $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS)
+	cp $^ handoff/
+
 # Both levels to GDS, then their sign-off runs, the lane first
 .PHONY: gds signoff signoff-lane signoff-engine
 gds: lane-gds lane-views engine-gds
@@ -275,10 +455,10 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-lane signoff-engine
 	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift hold-census
 
-signoff-lane: lane-gds
+signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS)
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-signoff-engine: engine-gds signoff-lane
+signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS)
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Early sign-off: constraints and taps of the placed layouts
