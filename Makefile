@@ -93,8 +93,11 @@ $(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
 	$(call LANE_FLOW,do-5_1_grt)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(call LANE_FLOW,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl FORCE
+	$(checksum)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE)/route.sum
+	$(call LANE_FLOW,do-5_2_route do-hold-eco do-5_3_fillcell do-5_route do-5_route.sdc)
 
 .PHONY: lane-grt lane-route
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
@@ -207,8 +210,11 @@ $(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/com
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum
 	$(call ENGINE_FLOW,do-5_1_grt)
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call ENGINE_FLOW,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl FORCE
+	$(checksum)
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE)/route.sum
+	$(call ENGINE_FLOW,do-5_2_route do-hold-eco do-5_3_fillcell do-5_route do-5_route.sdc)
 
 .PHONY: engine-grt engine-route
 engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb

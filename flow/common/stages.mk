@@ -40,3 +40,9 @@ do-views:
 .PHONY: do-script
 do-script:
 	$(OPENROAD_CMD) $(SCRIPT)
+
+# Hold repair on the routed, extracted layout, between detailed route and fill
+.PHONY: do-hold-eco
+do-hold-eco:
+	mv $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_base.odb
+	$(OPENROAD_CMD) $(FLOW_DIR)/common/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco.log

@@ -83,12 +83,14 @@ export CTS_BLOCK_CLOCK_STAGES = 1
 export CTS_BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair margins
-# The hold margin covers what the flow's wires leave out against extraction. With the
-# budgets' reference taken again on global routes and a 5 ps margin, the routed engine
-# still read 6.8 ps worse on its extracted wires than in the flow (run E20, a scan input
-# at the fast corner), so the engine keeps 10 ps.
+# Placement, the tree and global routes repair hold to 0 on estimated wires, and a last
+# hold repair on the routed layout's extracted wires (flow/common/hold_eco.tcl) mends what
+# the estimates missed. With a 5 ps margin and no such repair, the routed engine read
+# 6.8 ps worse on extracted wires than in the flow (run E20), and a 10 ps margin then
+# padded 3,700 scan paths that met hold (run E21).
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
+export HOLD_ECO_MARGIN = 2
 
 # Delay cells, barred from synthesis and setup repair, for hold repair only
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
