@@ -237,22 +237,27 @@ def expand(words):
 
 
 def lane_budgets():
-    """The integrator's lane budgets once they exist, else the single 400 ps entry for every group."""
+    """The lane budgets of constraints/lane_budgets.tcl, a side without ports as None."""
     if not os.path.exists(LANE_BUDGET_FILE):
-        print("No constraints/lane_budgets.tcl: lane groups take the single 400 ps budget")
-        return {group: ((0.0, 400.0), (0.0, 400.0)) for group in LANE_GROUPS}
+        raise ValueError(f"{LANE_BUDGET_FILE} is missing")
     print(f"Lane budgets from {LANE_BUDGET_FILE}")
     script = ("source {%s}\nforeach {group entry} $lane_pin_groups {\n"
-              "  puts [list $group [dict get $entry input] [dict get $entry output]]\n}\n" % LANE_BUDGET_FILE)
+              "  puts \"$group|[dict get $entry input]|[dict get $entry output]\"\n}\n" % LANE_BUDGET_FILE)
     run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if run.returncode != 0:
         raise ValueError(f"can't read {LANE_BUDGET_FILE}: {run.stderr.strip()}")
     budgets = {}
     for line in run.stdout.splitlines():
-        words = line.replace("{", " ").replace("}", " ").split()
-        if len(words) != 5:
+        fields = line.split("|")
+        if len(fields) != 3:
             raise ValueError(f"can't read the lane budget '{line}'")
-        budgets[words[0]] = ((float(words[1]), float(words[2])), (float(words[3]), float(words[4])))
+        sides = []
+        for field in fields[1:]:
+            words = field.split()
+            if len(words) not in (0, 2):
+                raise ValueError(f"can't read the lane budget '{line}'")
+            sides.append(tuple(float(word) for word in words) if words else None)
+        budgets[fields[0]] = tuple(sides)
     return budgets
 
 
@@ -324,7 +329,7 @@ def check_budgets(folder):
         result(not unread, f"{level}: one mean arrival a clock and corner ({', '.join(sorted(arrivals))})" +
                (f", not in {listed(unread)}" if unread else ""))
 
-    # Lane groups carry the integrator's budgets
+    # Lane groups carry their budgets
     budgets = lane_budgets()
     off = []
     lane_rows = [row for row in rows if row[0] == "lane"]
@@ -334,8 +339,10 @@ def check_budgets(folder):
             off.append(f"{group} (no row)")
         for row in group_rows:
             for columns, budget in ((row[4:6], input_budget), (row[6:8], output_budget)):
-                if columns != ["-", "-"] and any(abs(float(value) - limit) > TOLERANCE_PS
-                                                 for value, limit in zip(columns, budget)):
+                if columns == ["-", "-"]:
+                    continue
+                if budget is None or any(abs(float(value) - limit) > TOLERANCE_PS
+                                         for value, limit in zip(columns, budget)):
                     off.append(group)
     unknown = sorted({row[1] for row in lane_rows} - set(budgets))
     result(not off and not unknown, f"lane groups carry their budgets ({len(budgets)} groups)" +

@@ -15,26 +15,16 @@ set engine_port_groups {
   core_reset       {ports {rst_n}}
 }
 
-# Lane pin groups of the specification, all on the spine's 400 ps share
-set lane_pin_groups {
-  returns      {ports {ret_valid ret_data[*] ret_tag[*] ret_ready} input {0 400} output {0 400}}
-  metadata     {ports {meta_write meta_slot[*] meta_index[*] meta_qid meta_coarse[*] meta_release} input {0 400} output {0 400}}
-  table_load   {ports {table_write table_select[*] table_row[*] table_data[*]} input {0 400} output {0 400}}
-  live_queries {ports {live_slot0[*] live_slot1[*] live_threshold0[*] live_threshold1[*] hold} input {0 400} output {0 400}}
-  results      {ports {done_valid done_survive done_qid done_index[*] done_distance[*] error_digit error_tag} input {0 400} output {0 400}}
-  reset_test   {ports {reset_in test_mode scan_en scan_in[*] scan_out[*]} input {0 400} output {0 400}}
-}
-set lane_groups_from "the lane pin groups of the specification at the single 400 ps budget"
-
-# Take the integrator's lane groups once they exist
+# Take the lane pin groups and their budgets from the constraints
 set budget_file [file join [file dirname [file normalize [info script]]] .. constraints lane_budgets.tcl]
-if {[file exists $budget_file]} {
-  set reader [interp create -safe]
-  $reader invokehidden source $budget_file
-  set lane_pin_groups [$reader eval {set lane_pin_groups}]
-  interp delete $reader
-  set lane_groups_from "the lane pin groups of constraints/lane_budgets.tcl"
+if {![file readable $budget_file]} {
+  error "$budget_file is missing"
 }
+set reader [interp create -safe]
+$reader invokehidden source $budget_file
+set lane_pin_groups [$reader eval {set lane_pin_groups}]
+interp delete $reader
+set lane_groups_from "the lane pin groups of constraints/lane_budgets.tcl"
 puts "Lane groups: $lane_groups_from"
 
 # Read a file whole, failing when it is missing or empty
