@@ -4,17 +4,15 @@ load_design 5_2_route_base.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] hold_repair.tcl]
 set block [ord::get_db_block]
 
-# Extract the routed wires for every corner
+# Read the extracted wires for every corner
 # Each corner reads the file on its own, or the fast corner keeps the first reading's
 # delays.
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set spef $::env(RESULTS_DIR)/5_2_route_base.spef
 proc read_extracted {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 read_extracted $spef
 set_propagated_clock [all_clocks]
 
@@ -42,7 +40,7 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 with_delay_cells {
-  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) {*}$::env(HOLD_ECO_ARGS) -verbose
 }
 detailed_placement
 foreach inst $held {
@@ -55,10 +53,3 @@ puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cel
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-# Report hold on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_extracted $spef
-puts "After the hold repair:"
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1

@@ -42,7 +42,12 @@ do-script:
 	$(OPENROAD_CMD) $(SCRIPT)
 
 # Hold repair on the routed, extracted layout, between detailed route and fill
+# The router's own extraction read hold up to 3 ps better than sign-off's, so the routed
+# layout is extracted by OpenROAD as sign-off does, through a DEF.
 .PHONY: do-hold-eco
 do-hold-eco:
 	mv $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_base.odb
+	DEF_STAGE=5_2_route_base $(OPENROAD_CMD) $(FLOW_DIR)/common/write_def.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_def.log
+	EXTRACT_DEF=$(RESULTS_DIR)/5_2_route_base.def EXTRACT_SPEF=$(RESULTS_DIR)/5_2_route_base.spef \
+	  openroad -exit -no_init $(FLOW_DIR)/common/extract.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_extract.log
 	$(OPENROAD_CMD) $(FLOW_DIR)/common/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco.log
