@@ -30,3 +30,7 @@ export CTS_ARGS = -max_slew 60 -max_skew 30
 # Extraction for the lane's timing views: the router's own option that hands the wires to
 # the timer, without which the views were written from unrouted nets, 130 ps fast
 export EXTRACT_ARGS = -for_timing
+
+# Last hold repair: ends that miss are aimed 2 ps past 0, and ends that meet hold are left
+# alone
+export HOLD_ECO_ARGS = -hold_beyond 2
