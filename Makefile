@@ -114,7 +114,7 @@ $(LANE)/final/lane.gds: $(LANE_RESULTS)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $(LANE_RESULTS)/6_final.def $(LANE)/final/lane.def
 	cp $(LANE_RESULTS)/6_final.v $(LANE)/final/lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE)/final/lane.spef
+	$(call LANE_FLOW,do-extract EXTRACT_DEF=$(CURDIR)/$(LANE)/final/lane.def EXTRACT_SPEF=$(CURDIR)/$(LANE)/final/lane.spef)
 	cp $< $@
 
 $(LANE)/final/lane.def $(LANE)/final/lane.v $(LANE)/final/lane.spef: $(LANE)/final/lane.gds ;
@@ -234,7 +234,7 @@ $(ENGINE)/final/engine.gds: $(ENGINE_RESULTS)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $(ENGINE_RESULTS)/6_final.def $(ENGINE)/final/engine.def
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE)/final/engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE)/final/engine.spef
+	$(call ENGINE_FLOW,do-extract EXTRACT_DEF=$(CURDIR)/$(ENGINE)/final/engine.def EXTRACT_SPEF=$(CURDIR)/$(ENGINE)/final/engine.spef)
 	cp $< $@
 
 $(ENGINE)/final/engine.def $(ENGINE)/final/engine.v $(ENGINE)/final/engine.spef: $(ENGINE)/final/engine.gds ;

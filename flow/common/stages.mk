@@ -51,3 +51,8 @@ do-hold-eco:
 	EXTRACT_DEF=$(RESULTS_DIR)/5_2_route_base.def EXTRACT_SPEF=$(RESULTS_DIR)/5_2_route_base.spef \
 	  openroad -exit -no_init $(FLOW_DIR)/common/extract.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_extract.log
 	$(OPENROAD_CMD) $(FLOW_DIR)/common/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco.log
+
+# Parasitics of a routed DEF as sign-off extracts them
+.PHONY: do-extract
+do-extract:
+	openroad -exit -no_init $(FLOW_DIR)/common/extract.tcl 2>&1 | tee $(LOG_DIR)/extract_$(notdir $(EXTRACT_SPEF)).log
