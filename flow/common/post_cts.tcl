@@ -147,12 +147,11 @@ source $::env(FLOW_SDC)
 # Free the scan enable, so that shift paths get hold repair too
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
-# Repair setup, then hold with the delay cells, on the tree
+# Repair setup on the tree
+# Hold waits for global routes, whose wires the tree's estimates missed by enough to pad
+# about 2,000 ends of the engine's scan chains that met hold once routed (run E22).
 estimate_parasitics -placement
 repair_timing_helper -setup
-with_delay_cells {
-  repair_timing_helper -hold
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
