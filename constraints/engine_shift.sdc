@@ -31,6 +31,12 @@ set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
+# Flat timing of the assembled engine names the engine's own reference registers, since
+# the mean there would also take in the lanes' registers.
+if {[info exists ::flat_references]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::flat_references clk]]]
+  set fabric [list -clock hclk -reference_pin [get_pins [dict get $::flat_references hclk]]]
+}
 
 # Tester budgets on the core clock
 set fabric_inputs [get_ports -filter "direction == input" {ahb_* scan_in[43]}]

@@ -28,6 +28,30 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 # Time against the built trees, with the lane's wider derate on its memories
 set ::clock_tree_built 1
 source constraints/engine.sdc
+
+# Count the port budgets from the engine's own registers, as at the engine's level
+# Take for each clock the engine register whose nominal arrival is nearest the mean of
+# the engine's registers, the lanes' left out, and read the constraints again.
+set ::flat_references {}
+foreach clock {clk hclk} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[string match u_lane* $name]} continue
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} continue
+    lappend arrivals [list $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no engine register on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+  dict set ::flat_references $clock $nearest
+  puts [format "Engine reference for %s: %s, mean arrival %.1f ps over %d registers" $clock $nearest $mean [llength $arrivals]]
+}
+source constraints/engine.sdc
 set memories [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
