@@ -157,6 +157,24 @@ flow run that covers it.
      - An end marker moves down the chain behind the last survivor and copies each entry
        into the output buffer as it passes. The next query's survivors follow the marker.
      - +test=query_changes, +test=backpressure
+   * - R2-6
+     - The port registers are balanced to the lanes' insertion delay, about 410 ps at the
+       slow corner. A south-edge input's budget counts from the reference register, so 5%
+       of on-chip variation early on the reference and 5% late on the port register, with
+       no common path credited, lands on every south input: 49 ps at the slow corner in
+       S-E7, where 1,267 of 1,462 south-edge ends missed hold by up to 47 ps without hold
+       cells, and 4,729 hold cells padded them.
+     - medium
+     - The hold cells are the kit's delay cells (HB1xp67 to HB4xp67), freed for hold repair
+       only, which give up to 2.3 times a BUFx2's delay. The south-edge class fell to
+       2,125 cells (176 um2) for 1,253 ends in run E22. Clocking the port registers from an
+       early branch with an opposite-edge stage behind them was not adopted: it adds about
+       1,400 flops (510 um2 of SDFLx1, three times the hold cells' area), one cycle on every
+       south input and on the ready round trip (so the lane's return FIFO and its ready
+       rule change), and mixes clock edges in the scan chains. A shorter tree is bounded by the
+       lane's own insertion delay (about 300 ps at the slow corner, set by its gated
+       branches), to which the engine is balanced. The remaining cost is recorded.
+     - ``make hold-census`` at both corners, run record ``runs/hold_closure.rst`` (E22)
    * - AHB-1
      - Found by the bench run ``ahb_core_resets``, not by a review: the ``hclk`` side raises a
        register request from a stale copy of the core's ready flag just as a core reset
