@@ -31,6 +31,8 @@ set core [at_mean_arrival clk]
 dict for {group budget} $lane_pin_groups {
   set group_ports [get_ports [dict get $budget ports]]
   set inputs [get_ports -quiet -filter "direction == input" $group_ports]
+  # test_mode and scan_en are held by case analysis and take no delay
+  set inputs [delete_from_list $inputs [get_ports {test_mode scan_en}]]
   set outputs [get_ports -quiet -filter "direction == output" $group_ports]
   foreach direction {input output} {
     set delays [dict get $budget $direction]

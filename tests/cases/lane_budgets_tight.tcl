@@ -31,7 +31,7 @@ set lane_pin_groups {
     output {-25 650}
   }
   reset_test {
-    ports {reset_in scan_in[*] scan_out[*]}
+    ports {reset_in test_mode scan_en scan_in[*] scan_out[*]}
     input {30 620}
     output {0 400}
     shift_output {90 3850}
