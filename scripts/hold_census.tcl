@@ -216,6 +216,7 @@ foreach head $heads {
 # Report the placed cells by kind, fill and tap cells and hardened blocks left out
 set kinds {}
 set hold_masters {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master getType] eq "BLOCK" || [string match TAPCELL* [$master getName]]} continue
@@ -233,12 +234,14 @@ foreach inst [$block getInsts] {
     set kind synthesized
   }
   dict incr kinds $kind
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set placed 0
 dict for {kind count} $kinds {
   incr placed $count
 }
 puts "Placed cells: $placed ([join [lmap {kind count} $kinds {string cat $kind " " $count}] {, }])"
+puts [format "Placed cell area: %.1f um2" $cell_area]
 puts "Hold cells by master: $hold_masters"
 puts [format "Hold cells: %d of %d placed cells (%.1f%%), %.1f um2" $hold_cells $placed \
   [expr {100.0 * $hold_cells / $placed}] $hold_area]
