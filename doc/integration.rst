@@ -4,95 +4,182 @@ Weidena-RRE integration
 
 The engine is delivered as one hardened block for the controller die. Its function, ports
 and registers are given in the specification (doc/specification.rst) and the interface
-(doc/interface.rst). This note lists what you need to place it, connect it and close
-timing and power around it.
+(doc/interface.rst). This guide gives what you need to place it, connect it, and close
+timing and power around it. Figures name the run that made them (``runs/``).
 
-What you receive
-================
+Outline and placement
+=====================
 
-``make gds`` builds both levels from a clean checkout, and ``make signoff`` runs the
-sign-off of both. The hand-off views are built under ``build/`` and are not committed.
+The engine is a rectangle of 357.7 x 298.1 um (1.20:1), long side south, 106,630 um2.
+Its south edge abuts the memory controller. Inside, four instances of one hardened lane
+(158.5 x 129.6 um) sit as two mirrored pairs: lanes 0 and 2 (R0) west of a 40 um spine,
+lanes 1 and 3 (MY) east of it, lanes 0 and 1 in the lower pair, with a 4.32 um channel
+between the lower and the upper lane of each side. A foot band about 20 um tall runs
+under the lanes along the south edge. Signal routing inside the engine uses M2 to M7,
+and the supply mesh M8 and M9. You may route over the engine on M8 and M9 only as part of
+the supply mesh.
 
-==========================  ===================================================================
-View                        Description
-==========================  ===================================================================
-Engine GDS                  The engine with the four lane instances merged from the lane's GDS.
-Engine LEF                  Outline, pins and obstructions of the engine.
-Engine Liberty              Timing views of the engine at the slow, typical and fast corners.
-Engine netlist              The final netlist of the engine, with the lane as a block.
-Lane GDS, LEF, Liberty,     The hardened lane, one build placed four times.
-netlist
-SPEF                        Parasitics of each level, extracted from its final layout.
-SDC                         ``constraints/engine_func.sdc`` and ``constraints/engine_shift.sdc``.
-Pin-order file              The south-edge pins from west to east with their x positions,
-                            written by the engine's pin script.
-==========================  ===================================================================
+Pins and the pin-order file
+===========================
 
-Placement
-=========
+Every pin of the read returns, read requests, candidate intake, query load and survivor
+output, and ``clk`` and ``rst_n``, is on the south edge on M5, in the memory
+controller's order from west to east: the four return buses interleaved bit by bit
+(lanes 0, 1, 2, 3), read requests, candidate intake, query load, survivor output. The
+AHB-Lite slave, ``hclk`` and the test ports are on the west edge.
+``handoff/engine_pins.txt`` lists every pin in that order (the south edge west to east,
+then the west edge south to north) with its edge, layer and the x and y of its centre in
+um. It is written from the final layout, and ``make handoff`` checks it against the
+engine's LEF pin by pin.
 
-The engine is a rectangle of 357.7 x 298.1 um with its long side south. Its south edge
-abuts the memory controller. Every pin of the read returns, read requests, candidate,
-query and survivor interfaces, and ``clk`` and ``rst_n``, is on the south edge in the
-controller's order, which the pin-order file gives. The AHB-Lite slave, ``hclk`` and the
-test ports are on the west edge. Signal routing inside the engine uses M1 to M7, so you
-can route over it on M8 and M9 only with the power mesh.
+Budget table and clock arrival
+==============================
+
+``handoff/budgets.txt`` gives, for each engine port group and each lane pin group, its
+clock, its reference register, the minimum and maximum input and output delays, and the
+mean clock arrival at the level's registers at the slow, typical and fast corners. Every
+budget counts from that mean arrival, and the engine's tree balances its registers to
+the lanes' clock pins plus the lanes' own insertion delay. Your registers that drive or
+take the engine's ports must therefore be clocked at the engine's clock pin plus the
+engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
+The engine's mean arrivals in run E23, counted from its clock pins:
+
+==========  ==========  ============  ==========
+Clock       Slow        Typical       Fast
+==========  ==========  ============  ==========
+``clk``     494.2 ps    353.6 ps      273.6 ps
+``hclk``    182.4 ps    134.9 ps      107.2 ps
+==========  ==========  ============  ==========
+
+Your side of each path must fit in the rest of the period:
+
+======================================  ===============  =============================================
+Ports                                   Engine's share   Your side (input and output delay, minimum 0)
+======================================  ===============  =============================================
+``rd_*`` (returns and requests)         535 ps           380 ps on ``clk``
+``cand_*``, ``query_*``, ``surv_*``     445 ps           470 ps on ``clk``
+``ahb_*``                               1,372 ps         1,100 ps on ``hclk``
+Test ports in shift mode                6.97 ns          3.0 ns on the 10 ns shift clock
+======================================  ===============  =============================================
+
+The engine's share is the period less your side and 28 ps of setup uncertainty. Every
+port is driven or loaded through a buffer at the boundary. The lane pin groups' budgets,
+which the spine and the lane share inside the engine, are derived in the specification
+(Port budgets of the lane pin groups) and checked by flat timing on every build.
+
+Credit loop
+===========
+
+The memory controller's credit loop allows four cycles from its south-edge port register
+to a lane's input register. The engine uses two: the port register in the foot band, a
+spine stage beside the lane's pin group, and the lane's input register. The lane's return
+FIFO (8 entries) holds the whole round trip of ``rd_retN_ready``, which is the lane's
+ready register, the spine stage and the foot register that drives the port. The
+specification (Credit loop and return FIFO) gives the ready rule.
 
 Clocks and resets
 =================
 
-``clk`` (943 ps) enters at the spine foot, and the engine's own tree balances every engine
-register to the lanes' clock pins plus the lanes' insertion delay. ``hclk`` (2.5 ns) is
-asynchronous to ``clk``, and ``clk`` must be at least one eighth of ``hclk``'s frequency for
-the core-reset guard on the register port (the functional clocks give a ratio of 2.7). In
-scan shift both clocks run at 10 ns.
+``clk`` (943 ps) enters at the spine foot. ``hclk`` (2.5 ns) is asynchronous to ``clk``,
+and ``clk`` must be at least one eighth of ``hclk``'s frequency for the core-reset guard
+on the register port (the functional clocks give a ratio of 2.7). In scan shift both
+clocks run at 10 ns.
 
-``rst_n`` may fall and rise at any time relative to ``clk``, and must stay low for at least
+``rst_n`` may fall and rise at any time relative to ``clk`` and must stay low for at least
 4 ``clk`` cycles with the clock running. The memory controller must drop the returns of
 every read request that it accepted before ``rst_n`` rose. ``ahb_hresetn`` must be released
 on an ``hclk`` edge, as AHB requires, and is timed as an AHB input. Either reset may come
 alone. Registers of the core domain answer ERROR during a core reset and for 32 ``clk``
 cycles after it.
 
-Port budgets
-============
+Scan and test mode
+==================
 
-The engine's constraints count each budget from the mean clock arrival at the port
-registers. Your side of each path must fit the rest of the period.
-
-======================================  ===============  ===========================================
-Ports                                   Engine's share   Your side (input and output delay)
-======================================  ===============  ===========================================
-``rd_*`` (returns and requests)         535 ps           380 ps on ``clk``
-``cand_*``, ``query_*``, ``surv_*``     445 ps           470 ps on ``clk``
-``ahb_*``                               1,372 ps         1,100 ps on ``hclk``
-Test ports in shift mode                6.97 ns          3.0 ns on the 10 ns shift clock
-======================================  ===============  ===========================================
-
-The engine's share is the period less your side and 28 ps of setup uncertainty.
-The memory controller's credit loop allows four cycles from its port register to a lane's
-input register, and the engine uses two: a spine stage beside each lane's pin group and
-the lane's input register. The lane's return FIFO holds the whole round trip of
-``rd_retN_ready``.
+Full scan over 44 chains, each in one clock domain. Chains 0 to 31 run through 190
+spine flops and then through the lanes (eight a lane, lane n on ``scan_in[8n+7:8n]``),
+chains 32 to 42 through the spine on ``clk``, and chain 43 through the spine's ``hclk``
+domain. The longest chain holds 675 flops. Hold ``test_mode`` high and ``scan_en`` high
+to shift. ``test_mode`` bypasses the core reset synchronizer and opens every clock gate.
+The chains invert, because the kit's scan flop has only an inverted output.
+``make scan-shift`` shifts a pattern through every chain of both final netlists.
 
 Power
 =====
 
-The engine's supply pins are its M8 and M9 mesh, to be fed from the parent die's bumps at
-the points that its power-grid script uses as sources. The static IR-drop limit of 3% a
-rail is shared as 2.0% in the engine's grid and 1.0% inside the lane, and the
-specification's figures are 4 mW for each 64x256 SRAM and 2 mW for the 64x64 register
-file, both estimates from the abstract models. Because an SRAM draws about 2.6 W/mm2 over
-its area, keep the parent's feed points over the SRAM rows no farther apart than the
-engine's script places them.
+The engine's supply pins are its M8 and M9 mesh (straps of 1.6 um at a 17.28 um pitch).
+Feed it from the parent die's bumps at the points that the engine's sign-off run uses as
+sources: every second M9 strap of each rail, every 34.56 um along it. The static IR-drop
+limit of 3% a rail is shared as 2.0% in the engine's grid and 1.0% inside the lane, since
+the drops add. The lane's own run is fed only where the engine's M6 straps cross its M5
+straps. The power figures rest on the specification's estimates of 4 mW for each 64x256
+SRAM and 2 mW for each 64x64 register file, from abstract models. An SRAM draws about
+2.6 W/mm2 over its area, so keep the feed points over the SRAM rows no farther apart than
+these. Measured drops and power are in the README's table of targets.
 
-Test
-====
+Hand-off files
+==============
 
-Full scan: 44 chains, each of at most about 1,000 flops and in one clock domain. Chains 0
-to 31 run through 190 spine flops and then through the lanes (eight a lane, lane n on
-``scan_in[8n+7:8n]``), chains 32 to 42 through the spine on ``clk``, and chain 43 through
-the spine's ``hclk`` domain. The longest chain holds 675 flops. Hold
-``test_mode`` high and ``scan_en`` high to shift; ``test_mode`` bypasses the core reset
-synchronizer and opens every clock gate. The chains invert, because the kit's scan flop
-has only an inverted output.
+``make handoff`` builds both levels from a clean checkout (``make gds``), writes the views,
+and collects into ``build/handoff/``:
+
+==============================================  ==================================================
+File                                            Contents
+==============================================  ==================================================
+``engine.odb``, ``lane.odb``                    final databases of both levels
+``engine.gds``                                  the assembled engine, with the lane's GDS merged in
+                                                (one lane cell, placed four times)
+``engine.lef``, ``lane.lef``                    layout abstracts
+``engine_{slow,typical,fast}.lib``,             timing views, one corner a session, from the
+``lane_{slow,typical,fast}.lib``                functional constraints without driving cells
+``engine.v``, ``lane.v``                        final netlists
+``engine_{slow,typical,fast}.spef``,            parasitics of each level (the kit has one
+``lane_{slow,typical,fast}.spef``               extraction rule set, so the corners carry the same
+                                                values)
+``engine_{func,shift}.sdc``,                    constraints of both modes as the timer reads them
+``lane_{func,shift}.sdc``                       after the clock tree
+``budgets.txt``                                 the budget table
+``engine_pins.txt``                             the pin-order file
+``MANIFEST``                                    every file with its size and SHA-256, the commit and
+                                                the verdicts of the sign-off runs that judged it
+==============================================  ==================================================
+
+The small files (both LEFs, the six Liberty views, the budget table and the pin-order
+file) are also committed in ``handoff/``, as generated files, and each whole sign-off run
+compares them with the fresh build. ``make handoff`` ends with its own check
+(``scripts/check_handoff.py``): every item present and non-empty, the pin-order file
+against the engine LEF, the budget table against the delays the timer reads from the
+constraints, and the lane cell placed four times in the GDS.
+
+Known weaknesses and open items
+===============================
+
+Open items, as ``signoff/pending`` lists them:
+
+* Placed cells: 135,508 in the assembled engine against the specification's about
+  112,000. Synthesis and scan stitching give 110,703; repair cells (13,441, of which
+  7,121 in the engine for slew and setup), hold cells (4,915), port buffers (4,541) and
+  clock buffers (1,908) add the rest.
+* Hold cells on the south-edge inputs: 2,133 for 1,239 inputs, 4.3% of the engine's
+  cells. They pay for 5% on-chip variation over the engine's mean clock arrival of 494 ps
+  at the slow corner (review row R2-6, ``runs/hold_closure.rst``).
+
+Known weaknesses:
+
+* Hold is met with little to spare: +1.9 ps in the lane, +1.4 ps in the engine and
+  +1.5 ps in flat timing, at the fast corner. The last hold repair aims the ends that
+  miss 2 ps past 0 and leaves ends that meet hold as they are. The router's timer read
+  the lane 0.6 ps more pessimistic than sign-off's on the same parasitics, in the one
+  comparison made.
+* The lane pin-group budgets come from two placements of the spine, widened by 15 ps and
+  75 ps. A spine placed differently can leave one, which flat timing then reports.
+* The lane's insertion delay rose to a mean of 282 ps at the slow corner (234 ps before
+  the pin-group budgets), and the engine, balanced to it, to 494 ps.
+* The SRAMs' timing and power come from abstract, typical-only models. Their timing is
+  derated by 10% and their power (4 mW and 2 mW) is the specification's estimate, so the
+  power and IR-drop figures are estimates.
+* The three corners' parasitics are the same values, because the kit has one extraction
+  rule set.
+* Six surviving mutants are argued unobservable in ``runs/mutants.rst``, from the RTL and
+  simulation, without a proof.
+* The lane's DRC run checks sample windows of the lane, and the engine's run samples the
+  lane instances again.

@@ -352,8 +352,10 @@ buffers.
 The engine's foot band runs along the south edge under the lanes. It holds the port
 registers and the reorder of the interleaved return bits, which cross there, and the AHB
 slave at its west end by its pins. The spine holds the intake, the threshold table and the
-request path near the foot, the merge and sorted queue in the middle, and the stages for
-the upper pair further north.
+request path near the foot, the merge in the middle, and the stages for the upper pair
+further north. The placer puts the sorted queue and the output buffer into the foot band
+under the lanes, on both sides of the spine, where the room for their flops is (the layout
+pictures in ``runs/`` show it).
 
 Signal routing uses M1 to M5 in the lane and M1 to M7 in the engine, whose M6 and M7 pass
 over the lanes. M8 and M9 carry power.

@@ -20,7 +20,7 @@ set stream [open $::env(HANDOFF_ARRIVAL) w]
 foreach clock [all_clocks] {
   set name [get_property $clock name]
   set mean [mean_clock_arrival $name]
-  # The helper gives 0 for a clock that reaches no register through a built tree.
+  # mean_clock_arrival gives 0 for a clock that reaches no register through a built tree.
   if {$mean <= 0} {
     error "$name has no clock arrival at $corner"
   }
