@@ -165,6 +165,9 @@ Open items, as ``signoff/pending`` lists them:
 
 Known weaknesses:
 
+* The lane's SLVT share rose from 10.9% (S-L8) to 27.4%, 0.6 points under the limit of
+  28%. Synthesis gives 2,212 SLVT cells, as before, and layout repair swapped about 3,600
+  more; the cause was not traced.
 * Hold is met with little to spare: +1.9 ps in the lane, +1.4 ps in the engine and
   +1.5 ps in flat timing, at the fast corner. The last hold repair aims the ends that
   miss 2 ps past 0 and leaves ends that meet hold as they are. The router's timer read
