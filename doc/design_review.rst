@@ -167,14 +167,14 @@ flow run that covers it.
      - medium
      - The hold cells are the kit's delay cells (HB1xp67 to HB4xp67), freed for hold repair
        only, which give up to 2.3 times a BUFx2's delay. The south-edge class fell to
-       2,125 cells (176 um2) for 1,253 ends in run E22. Clocking the port registers from an
+       2,133 cells (184 um2) for 1,239 ends in run E23. Clocking the port registers from an
        early branch with an opposite-edge stage behind them was not adopted: it adds about
        1,400 flops (510 um2 of SDFLx1, three times the hold cells' area), one cycle on every
        south input and on the ready round trip (so the lane's return FIFO and its ready
        rule change), and mixes clock edges in the scan chains. A shorter tree is bounded by the
        lane's own insertion delay (about 300 ps at the slow corner, set by its gated
        branches), to which the engine is balanced. The remaining cost is recorded.
-     - ``make hold-census`` at both corners, run record ``runs/hold_closure.rst`` (E22)
+     - ``make hold-census`` at both corners, run record ``runs/hold_closure.rst`` (E23)
    * - AHB-1
      - Found by the bench run ``ahb_core_resets``, not by a review: the ``hclk`` side raises a
        register request from a stale copy of the core's ready flag just as a core reset

@@ -369,12 +369,17 @@ balanced to the lane clock pin plus the lane's own insertion delay, taken from t
 timing views, to avoid hold buffers on the buses between the spine and the lanes. Inside the
 lane the SRAMs hang on the register tree: each SRAM clock pin gets a buffer of its own on
 the leaf of the nearest register, since a clock pin loads a leaf as much as its registers
-do. The balance costs hold buffers at the south-edge inputs instead. With about 450 to
-520 ps of clock latency at the port registers, 5% derates and a minimum input delay of
-0, the engine's south inputs took about 10,500 hold buffers, while the buses to the lanes
-took none. The port budgets count from the mean clock
-arrival at the port registers, so the later clock of the balanced port registers does not
-shorten them, and the port registers must stay close to that mean.
+do. The balance costs hold cells at the south-edge inputs instead. With a mean clock
+arrival of 494 ps at the slow corner, 5% derates and a minimum input delay of 0, the
+engine's 1,239 south inputs that need them take 2,133 of the kit's delay cells (run E23,
+review row R2-6), while the buses to the lanes take none. The port budgets count from the
+mean clock arrival at the port registers, so the later clock of the balanced port
+registers does not shorten them, and the port registers must stay close to that mean.
+
+Hold is repaired with the kit's delay cells, first on global routes and last on the
+routed layout, timed on its wires extracted as sign-off extracts them. Each repair aims
+just under 0, so that no end that meets hold is padded, and the last one aims the ends
+that miss 2 ps past 0.
 
 The lane's view gives the insertion delay of its latest register, late-derated, while the
 registers at its pins are among the earliest of its tree. Balanced to the view alone, the
