@@ -153,7 +153,7 @@ constraints, and the lane cell placed four times in the GDS.
 Known weaknesses and open items
 ===============================
 
-Open items, as ``signoff/pending`` lists them:
+Open items, as ``tb/pending`` lists them:
 
 * Placed cells: 135,508 in the assembled engine against the specification's about
   112,000. Synthesis and scan stitching give 110,703; repair cells (13,441, of which

@@ -49,7 +49,7 @@ The first full pass ended with the sign-off runs S-L8 and S-E7. Since then:
 Known weaknesses
 ================
 
-Open items, as ``signoff/pending`` lists them:
+Open items, as ``tb/pending`` lists them:
 
 * Placed cells: 135,508 in the assembled engine against the specification's about
   112,000. Synthesis and scan stitching give 110,703; repair cells (13,441, of which

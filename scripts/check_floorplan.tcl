@@ -4,9 +4,9 @@ set passed 0
 set failed 0
 set open 0
 
-# Misses listed in signoff/pending under a key of their own are reported as open
+# Misses listed in tb/pending under a key of their own are reported as open
 set listed {}
-set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+set pending_file [file join [file dirname [file normalize [info script]]] .. tb pending]
 if {[file readable $pending_file]} {
   set pending [open $pending_file]
   foreach line [split [read $pending] \n] {
@@ -23,7 +23,7 @@ proc result {ok text {key ""}} {
     puts "PASS $text"
     incr passed
   } elseif {$key ne "" && $key in $listed} {
-    puts "OPEN $text (listed in signoff/pending as $key)"
+    puts "OPEN $text (listed in tb/pending as $key)"
     incr open
   } else {
     puts "FAIL $text"

@@ -9,9 +9,9 @@ set skew_limit 50
 # Half the skew limit, because a view that is off moves every balanced engine register with it.
 set insertion_limit 25
 
-# Read the misses listed in signoff/pending under a key of their own
+# Read the misses listed in tb/pending under a key of their own
 set listed {}
-set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+set pending_file [file join [file dirname [file normalize [info script]]] .. tb pending]
 if {[file readable $pending_file]} {
   set channel [open $pending_file]
   foreach line [split [read $channel] \n] {
@@ -32,7 +32,7 @@ proc verdict {ok text {key ""}} {
     puts "PASS $text"
   } elseif {$key ne "" && $key in $::listed} {
     incr ::open
-    puts "OPEN $text (listed in signoff/pending as $key)"
+    puts "OPEN $text (listed in tb/pending as $key)"
   } else {
     incr ::failed
     puts "FAIL $text"
