@@ -9,7 +9,7 @@ if {[info commands repair_timing_flow] eq ""} {
   rename repair_timing_helper repair_timing_flow
   proc repair_timing_helper {args} {
     budgets_from_routes
-    repair_timing_flow -setup {*}$args
+    repair_timing_flow -setup {*}$::env(SETUP_REPAIR_ARGS) {*}$args
     with_delay_cells {
       repair_timing_flow -hold -hold_missed_only {*}$args
     }

@@ -24,12 +24,22 @@ do-equivalence:
 	FLOW_DIR=$(FLOW_DIR) EQUIVALENCE_DIR=$(WORK_HOME)/equivalence $(EQUIVALENCE)
 
 # Clock tree options of the router: a clock slew aim under the specification's 60 ps at
-# the typical corner, and skew held well inside the port registers' window
-export CTS_ARGS = -max_slew 60 -max_skew 30
+# the typical corner, skew held inside the port registers' window, and a tree of the three
+# strongest clock buffers. At -max_skew 30 with every buffer allowed, the builder gave the
+# lane a trunk of single BUFx8 stages, 282 ps deep at the slow corner (run L14). With the
+# three strongest alone and 35 ps of skew the lane came out at 218.6 ps (run L19), and
+# BUFx16f and BUFx24 alone cost it 460 more hold cells for 2 ps (run L18).
+export CTS_ARGS = -max_slew 60 -max_skew 35 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # Extraction for the lane's timing views: the router's own option that hands the wires to
 # the timer, without which the views were written from unrouted nets, 130 ps fast
 export EXTRACT_ARGS = -for_timing
+
+# Setup repair changes only the cells of failing paths, each change timed. Without
+# -few_cells it sized every cell together before detailed routing, and at the lane's
+# global route that swapped 7,350 cells to another threshold voltage for 65 failing ends
+# (run L14).
+export SETUP_REPAIR_ARGS = -few_cells
 
 # Last hold repair: ends that miss are aimed 2 ps past 0, and ends that meet hold are left
 # alone
