@@ -93,7 +93,7 @@ $(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
 	$(call LANE_FLOW,do-5_1_grt)
 
-$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl FORCE
+$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE)/route.sum
@@ -210,7 +210,7 @@ $(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/com
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum
 	$(call ENGINE_FLOW,do-5_1_grt)
 
-$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl FORCE
+$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE)/route.sum

@@ -1,13 +1,17 @@
-# Hold repair on the routed, extracted layout
+# Hold repair on the routed, extracted layout, one corner
+# The session reads the one corner that CORNERS names, and the level's own constraints in
+# place of the flow's copy, whose drivers name the slow corner's libraries.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_base.odb 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(HOLD_ECO_STAGE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] hold_repair.tcl]
 set block [ord::get_db_block]
+set ::clock_tree_built 0
+source $::env(FLOW_SDC)
 
-# Read the extracted wires for every corner
-# Each corner reads the file on its own, or the fast corner keeps the first reading's
-# delays.
-set spef $::env(RESULTS_DIR)/5_2_route_base.spef
+# Read the extracted wires
+set spef $::env(RESULTS_DIR)/$::env(HOLD_ECO_STAGE).spef
 proc read_extracted {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -47,9 +51,12 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "Hold repair added $added cells"
 
-# Route the touched nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+# Route the touched nets, if any
+if {$added > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(HOLD_ECO_STAGE)_eco_drc.rpt -verbose 1
+}
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 

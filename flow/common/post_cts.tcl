@@ -151,7 +151,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 # Hold waits for global routes, whose wires the tree's estimates missed by enough to pad
 # about 2,000 ends of the engine's scan chains that met hold once routed (run E22).
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup {*}$::env(SETUP_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,14 +43,30 @@ do-script:
 
 # Hold repair on the routed, extracted layout, between detailed route and fill
 # The router's own extraction read hold up to 3 ps better than sign-off's, so the routed
-# layout is extracted by OpenROAD as sign-off does, through a DEF.
+# layout is extracted by OpenROAD as sign-off does, through a DEF. Each round times one
+# corner in a session of its own, as sign-off does: with both corners loaded, the
+# reference register of the port budgets was picked for both at once, and the repair read
+# the lane's inputs 2.4 ps better at the slow corner than sign-off's timing (run L17).
+# Each round also times the routed result of the round before, since new cells and wires
+# move the registers' mean clock arrival. A round that adds no cell routes nothing.
+define HOLD_ECO_ROUND
+	DEF_STAGE=$(1) $(OPENROAD_CMD) $(FLOW_DIR)/common/write_def.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_def_$(1).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	EXTRACT_DEF=$(RESULTS_DIR)/$(1).def EXTRACT_SPEF=$(RESULTS_DIR)/$(1).spef \
+	  openroad -exit -no_init $(FLOW_DIR)/common/extract.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_extract_$(1).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	CORNERS=$(2) HOLD_ECO_STAGE=$(1) $(OPENROAD_CMD) $(FLOW_DIR)/common/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_$(1).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
 .PHONY: do-hold-eco
 do-hold-eco:
 	mv $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_base.odb
-	DEF_STAGE=5_2_route_base $(OPENROAD_CMD) $(FLOW_DIR)/common/write_def.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_def.log
-	EXTRACT_DEF=$(RESULTS_DIR)/5_2_route_base.def EXTRACT_SPEF=$(RESULTS_DIR)/5_2_route_base.spef \
-	  openroad -exit -no_init $(FLOW_DIR)/common/extract.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco_extract.log
-	$(OPENROAD_CMD) $(FLOW_DIR)/common/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold_eco.log
+	$(call HOLD_ECO_ROUND,5_2_route_base,slow)
+	mv $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_slow.odb
+	$(call HOLD_ECO_ROUND,5_2_route_slow,fast)
+	mv $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route_fast.odb
+	$(call HOLD_ECO_ROUND,5_2_route_fast,slow)
 
 # Parasitics of a routed DEF as sign-off extracts them
 .PHONY: do-extract

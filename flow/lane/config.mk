@@ -87,6 +87,10 @@ export CTS_MEMORY_BUFFER = BUFx12f_ASAP7_75t_R
 # wires than in the flow (run E20), and a 10 ps margin then padded 3,700 scan paths that
 # met hold (run E21).
 export SETUP_SLACK_MARGIN = 5
+
+# Setup repair stops short of its last step, which prices near misses higher and moves
+# the clock tree to reach them
+export SKIP_LAST_GASP = 1
 export HOLD_SLACK_MARGIN = -0.01
 export HOLD_ECO_MARGIN = -0.01
 
