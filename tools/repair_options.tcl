@@ -1,15 +1,19 @@
 # Router repair options
 source [file join [file dirname [info script]] .. flow common hold_repair.tcl]
 
-# Repair on global routes: port budgets taken again from the routes, setup, then hold
-# with the delay cells. Hold repair pads ends that already meet the margin unless it
-# keeps nothing in hand there. At the engine's global route that padding took 4,100 of
-# 6,500 hold buffers.
+# Repair on global routes: port budgets taken again from the routes, setup, the recovery
+# of idle repair cells where the level asks for it, then hold with the delay cells. Hold
+# repair pads ends that already meet the margin unless it keeps nothing in hand there. At
+# the engine's global route that padding took 4,100 of 6,500 hold buffers.
+set ::recover_script [file normalize [file join [file dirname [info script]] .. flow common recover.tcl]]
 if {[info commands repair_timing_flow] eq ""} {
   rename repair_timing_helper repair_timing_flow
   proc repair_timing_helper {args} {
     budgets_from_routes
     repair_timing_flow -setup {*}$::env(SETUP_REPAIR_ARGS) {*}$args
+    if {[env_var_equals RECOVER_REPAIR_CELLS 1]} {
+      source $::recover_script
+    }
     with_delay_cells {
       repair_timing_flow -hold -hold_missed_only {*}$args
     }

@@ -23,13 +23,17 @@ do-synthesis:
 do-equivalence:
 	FLOW_DIR=$(FLOW_DIR) EQUIVALENCE_DIR=$(WORK_HOME)/equivalence $(EQUIVALENCE)
 
-# Clock tree options of the router: a clock slew aim under the specification's 60 ps at
-# the typical corner, skew held inside the port registers' window, and a tree of the three
-# strongest clock buffers. At -max_skew 30 with every buffer allowed, the builder gave the
-# lane a trunk of single BUFx8 stages, 282 ps deep at the slow corner (run L14). With the
-# three strongest alone and 35 ps of skew the lane came out at 218.6 ps (run L19), and
-# BUFx16f and BUFx24 alone cost it 460 more hold cells for 2 ps (run L18).
-export CTS_ARGS = -max_slew 60 -max_skew 35 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# Clock tree options of the router, by level: a clock slew aim under the specification's
+# 60 ps at the typical corner and skew held inside the port registers' window. The lane's
+# tree takes the three strongest clock buffers alone. At -max_skew 30 with every buffer
+# allowed, the builder gave the lane a trunk of single BUFx8 stages, 282 ps deep at the
+# slow corner (run L14). With these settings it came out at 218.6 ps (run L19), while
+# BUFx16f and BUFx24 alone cost it 460 more hold cells for 2 ps (run L18). The engine
+# keeps the builder's own choice: with the lane's settings its table-load stage registers,
+# behind their clock gates, left the lane pin-group budget by 0.2 ps (run E27).
+CTS_ARGS_lane = -max_slew 60 -max_skew 35 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+CTS_ARGS_engine = -max_slew 60 -max_skew 30
+export CTS_ARGS = $(CTS_ARGS_$(DESIGN_NAME))
 
 # Extraction for the lane's timing views: the router's own option that hands the wires to
 # the timer, without which the views were written from unrouted nets, 130 ps fast
