@@ -87,7 +87,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Lane global route, detailed route and fill cells
-$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl FORCE
+$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
@@ -204,7 +204,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
 # Engine global route, detailed route and fill cells
-$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl FORCE
+$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum

@@ -102,6 +102,11 @@ export HOLD_ECO_MARGIN = -0.01
 # Delay cells, barred from synthesis and setup repair, for hold repair only
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# Recovery of idle repair cells on global routes (flow/common/recover.tcl), after setup
+# repair and before hold repair. On E23's settings it took 1,150 of the engine's 4,538
+# slew and setup buffers out again (run E29).
+export RECOVER_REPAIR_CELLS = 1
+
 # Global route repair, with the router's own options
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/repair_options.tcl
 
