@@ -557,3 +557,26 @@ scan-shift: $(LANE)/final/lane.v $(ENGINE)/final/engine.v
 # Show the shift check failing on a lane netlist with one scan connection cut
 scan-shift-bad: $(LANE)/final/lane.v
 	scripts/scan_shift.sh bad
+
+# Census of power, thresholds, clock tree and repair cells of both final levels, after
+# both sign-off runs (runs/census_1_0.rst); CENSUS_RUNS names the sign-off and layout runs
+CENSUS := $(BUILD)/census
+CENSUS_RUNS ?= --lane-run S-L11 --engine-run S-E10 --engine-layout E30
+CENSUS_STAGES := 1_synth 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route_base 6_final
+CENSUS_SESSION = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/$(2) $(3)) > $(CENSUS)/$(4).log 2>&1
+
+.PHONY: census
+census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
+	@mkdir -p $(CENSUS)
+	$(foreach level,LANE ENGINE,$(foreach stage,$(CENSUS_STAGES),$(call CENSUS_SESSION,$(level),vt_census.tcl,VT_DB=$(CURDIR)/$($(level)_RESULTS)/$(stage).odb VT_OUT=$(CURDIR)/$(CENSUS)/vt_$(level)_$(stage).tsv,vt_$(level)_$(stage)) && )) true
+	$(foreach stage,4_1_cts 5_1_grt,$(call CENSUS_SESSION,LANE,vt_census.tcl,VT_TIMED=1 VT_DB=$(CURDIR)/$(LANE_RESULTS)/$(stage).odb VT_OUT=$(CURDIR)/$(CENSUS)/vt_timed_$(stage).tsv,vt_timed_$(stage)) && ) true
+	$(call CENSUS_SESSION,LANE,clock_census.tcl,CLOCK_RUN=lane CLOCK_DB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(LANE)/final/lane.spef,clock_lane)
+	$(call CENSUS_SESSION,ENGINE,clock_census.tcl,CLOCK_RUN=engine CLOCK_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb CLOCK_SPEF=$(CURDIR)/$(ENGINE)/final/engine.spef,clock_engine)
+	$(call CENSUS_SESSION,LANE,repair_census.tcl,REPAIR_MODE=census REPAIR_OUT=$(CURDIR)/$(CENSUS)/repair_lane REPAIR_LIBS='$$(SLOW_LIB_FILES)' \
+	  REPAIR_DB=$(CURDIR)/$(LANE_RESULTS)/6_final.odb REPAIR_SPEF=$(CURDIR)/$(LANE)/final/lane.spef \
+	  REPAIR_SYNTH=$(CURDIR)/$(LANE_RESULTS)/1_2_yosys.v REPAIR_HOLD_LOG=$(CURDIR)/$(LANE)/hold_census_slow.log,repair_lane)
+	$(call CENSUS_SESSION,ENGINE,repair_census.tcl,REPAIR_MODE=census REPAIR_OUT=$(CURDIR)/$(CENSUS)/repair_engine REPAIR_LIBS='$$(SLOW_LIB_FILES)' \
+	  REPAIR_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb REPAIR_SPEF=$(CURDIR)/$(ENGINE)/final/engine.spef \
+	  REPAIR_SYNTH=$(CURDIR)/$(ENGINE_RESULTS)/1_2_yosys.v REPAIR_HOLD_LOG=$(CURDIR)/$(ENGINE)/hold_census_slow.log,repair_engine)
+	python3 scripts/power_census.py --build $(BUILD) $(CENSUS_RUNS) > $(CENSUS)/power.log
+	grep -h "^Cells" $(CENSUS)/vt_*.log
