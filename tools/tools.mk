@@ -45,6 +45,6 @@ export EXTRACT_ARGS = -for_timing
 # (run L14).
 export SETUP_REPAIR_ARGS = -few_cells
 
-# Last hold repair: ends that miss are aimed 2 ps past 0, and ends that meet hold are left
-# alone
-export HOLD_ECO_ARGS = -hold_beyond 2
+# Last hold repair: ends under the margin are raised to it, and the router pads no end that
+# meets it
+export HOLD_ECO_ARGS = -hold_missed_only
