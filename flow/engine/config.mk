@@ -83,21 +83,23 @@ export CTS_BLOCK_CLOCK_STAGES = 1
 export CTS_BLOCK_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair margins
-# Every hold repair aims just under 0, which pads no end that meets hold. Placement, the
-# tree and global routes repair on estimated wires, and a last hold repair on the routed
-# layout (flow/common/hold_eco.tcl), timed on wires extracted the way sign-off extracts
-# them, mends the ends that miss there and aims them 2 ps past 0. At a margin of 0 the
-# last repair padded 1,161 ends of the lane that met hold, for 5 that missed (run L12).
-# With a 5 ps margin and no such repair, the routed engine read 6.8 ps worse on extracted
-# wires than in the flow (run E20), and a 10 ps margin then padded 3,700 scan paths that
-# met hold (run E21).
+# Hold repairs on estimated wires aim just under 0, which pads no end that meets hold.
+# Placement, the tree and global routes repair on estimates, and a last hold repair on the
+# routed layout (flow/common/hold_eco.tcl), timed on wires extracted the way sign-off
+# extracts them, raises every end under 3 ps to 3 ps and leaves the rest alone. The 3 ps
+# cover the port budgets' reference register: each timer picks the register nearest the
+# mean clock arrival, and the router's pick and sign-off's differed by 2.4 ps of early
+# arrival on the lane, whose table-load inputs then missed hold by 2.1 ps in sign-off
+# while the router read +0.5 ps (run L19). With a 5 ps margin on estimates and no last
+# repair, the routed engine read 6.8 ps worse on extracted wires than in the flow (run
+# E20), and a 10 ps margin then padded 3,700 scan paths that met hold (run E21).
 export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = -0.01
+export HOLD_ECO_MARGIN = 3
 
 # Setup repair stops short of its last step, which prices near misses higher and moves
 # the clock tree to reach them
 export SKIP_LAST_GASP = 1
-export HOLD_SLACK_MARGIN = -0.01
-export HOLD_ECO_MARGIN = -0.01
 
 # Delay cells, barred from synthesis and setup repair, for hold repair only
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
