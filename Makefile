@@ -87,13 +87,13 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Lane global route, detailed route and fill cells
-$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl FORCE
+$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
 	$(call LANE_FLOW,do-5_1_grt)
 
-$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk FORCE
+$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE)/route.sum
@@ -204,13 +204,13 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
 # Engine global route, detailed route and fill cells
-$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl FORCE
+$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum
 	$(call ENGINE_FLOW,do-5_1_grt)
 
-$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk FORCE
+$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE)/route.sum
