@@ -45,6 +45,10 @@ export EXTRACT_ARGS = -for_timing
 # (run L14).
 export SETUP_REPAIR_ARGS = -few_cells
 
+# Slew repair of the last hold repair session: the nets of test ports under case analysis
+# are repaired too
+export ECO_DESIGN_ARGS = -case_ports
+
 # Last hold repair: ends under the margin are raised to it, and the router pads no end that
 # meets it
 export HOLD_ECO_ARGS = -hold_missed_only
