@@ -40,9 +40,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair hold with the delay cells and place the new cells
+# Repair slew and capacitance, then hold with the delay cells, and place the new cells
+# Slew is repaired again on the extracted wires, test ports under case analysis included,
+# because routing took the engine's test_mode tree from within its limit on estimates to
+# 333 ps against 320 ps at the slow corner (run E30).
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+repair_design -slew_margin 10 {*}$::env(ECO_DESIGN_ARGS)
 with_delay_cells {
   repair_timing -hold -hold_margin $::env(HOLD_ECO_MARGIN) {*}$::env(HOLD_ECO_ARGS) -verbose
 }
