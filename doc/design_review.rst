@@ -5,8 +5,10 @@ Design review
 The review read the plan against the requirements and worked concrete cases through it by
 hand, in ordinary operation (OP), at limits, errors and resets (LIM), and against the area,
 timing and power budgets (BUD). A second reading of the fixed plan worked the query
-lifecycle, the core reset and the clocking of the port registers again (R2). The plan was
-fixed as the table shows, and each row names the testbench run (``+test=`` name) or the
+lifecycle, the core reset and the clocking of the port registers again (R2). A third
+reading worked the changes of release 1.1 through the layouts that carried them (R3): the
+table-load clock gates, the lane's shorter tree and the engine's earlier arrival, the
+repair settings and the last hold repair. The plan was fixed as the table shows, and each row names the testbench run (``+test=`` name) or the
 flow run that covers it.
 
 .. list-table::
@@ -167,14 +169,17 @@ flow run that covers it.
      - medium
      - The hold cells are the kit's delay cells (HB1xp67 to HB4xp67), freed for hold repair
        only, which give up to 2.3 times a BUFx2's delay. The south-edge class fell to
-       2,133 cells (184 um2) for 1,239 ends in run E23. Clocking the port registers from an
+       2,133 cells (184 um2) for 1,239 ends in run E23, and to 2,117 cells for 1,292 ends in
+       run E31, whose tree is 70.8 ps shorter; the router's noise cures had padded these
+       inputs until release 1.1. Clocking the port registers from an
        early branch with an opposite-edge stage behind them was not adopted: it adds about
        1,400 flops (510 um2 of SDFLx1, three times the hold cells' area), one cycle on every
        south input and on the ready round trip (so the lane's return FIFO and its ready
        rule change), and mixes clock edges in the scan chains. A shorter tree is bounded by the
        lane's own insertion delay (about 300 ps at the slow corner, set by its gated
        branches), to which the engine is balanced. The remaining cost is recorded.
-     - ``make hold-census`` at both corners, run record ``runs/hold_closure.rst`` (E23)
+     - ``make hold-census`` at both corners, run records ``runs/hold_closure.rst`` (E23)
+       and ``runs/recovery_1_1.rst`` (E31)
    * - AHB-1
      - Found by the bench run ``ahb_core_resets``, not by a review: the ``hclk`` side raises a
        register request from a stale copy of the core's ready flag just as a core reset
@@ -184,3 +189,53 @@ flow run that covers it.
      - The core raises its ready flag, and takes requests, only 32 ``clk`` cycles after its
        reset ends, so the ``hclk`` side withdraws such a request with ERROR first.
      - +test=ahb_core_resets
+   * - R3-1
+     - The lane's table-load inputs met hold at +0.5 ps in the last hold repair's timing of
+       L19 and missed by 2.1 ps at 22 ends in sign-off (S-L11). Both timers count input
+       delays from the register nearest the mean clock arrival; their means differ by
+       0.05 ps, and the registers within 0.02 ps of the mean spread over 2.5 ps of early
+       arrival in the lane and 4.1 ps in the engine.
+     - high
+     - The last hold repair aims at 3 ps and raises only the ends under it. The lane of
+       L21 meets hold at +0.7 ps in sign-off's timing. Passing sign-off's own reference
+       register to the repair session would remove the cause; it was not done, and the
+       margin does not bound the engine's 4.1 ps spread, whose port inputs keep +29 ps at
+       the slow corner and +3.2 ps at the fast one.
+     - Sign-off slack of both levels (hold, both modes, three corners), run record
+       ``runs/recovery_1_1.rst``
+   * - R3-2
+     - Without the router's noise cures, one BUFx2 drives 16 clock-gate test-enable pins of
+       the engine's ``test_mode`` tree, the new stage gates among them. Its routed slew
+       reaches 335 ps against the 320 ps limit at the slow corner (E29), and 333 ps with a
+       foot-to-stage load-data net at 320.5 ps in the first build of E30. In release 1.0 the cures had put five buffers on that
+       tree.
+     - high
+     - The last hold repair session repairs slew and capacitance on the extracted wires
+       first, the nets of ports under case analysis included, with a 10% margin. E31's
+       worst slew is 287.6 ps at the slow corner.
+     - Sign-off electrical check of the engine (slew, both modes, three corners)
+   * - R3-3
+     - The integration notes gave the parent the release 1.0 arrivals (494.2 ps at the slow
+       corner). A parent built to them launches into the 380 ps input budgets about 70 ps
+       late, and its AHB inputs early by more than the engine's hold slack there.
+     - medium
+     - The notes give release 1.1's arrivals, taken from the budget table of the same
+       build. The hand-off check does not compare the two.
+     - ``doc/integration.rst``, ``handoff/budgets.txt``
+   * - R3-4
+     - The table-load input share rose from 193 ps to 227 ps (E29) against its 270 ps
+       budget, leaving 43 ps where the derivation allows 75 ps for the spine's placement.
+       The gated stage registers are clocked within 5 ps of the mean; the rise is in the
+       data path, a weak scan flop driving a long wire.
+     - low
+     - None: the budget holds every measured share, and the lane keeps over 400 ps of
+       setup on these inputs, so widening the budget to 310 ps by the derivation's rule
+       would cost the lane nothing if a later placement needs it.
+     - ``make flat-timing`` shares at three corners
+   * - R3-5
+     - Hand-off views and records were committed from layouts (L19, E29) that then failed
+       sign-off, and the scan shift simulation had not run on the 1.1 netlists.
+     - low
+     - The hand-off views are taken again from the layouts of the release runs, the run
+       records hold the failed runs, and ``make signoff`` runs the scan shift simulation.
+     - Sign-off's comparison of the committed hand-off files, ``make scan-shift``

@@ -42,13 +42,14 @@ budget counts from that mean arrival, and the engine's tree balances its registe
 the lanes' clock pins plus the lanes' own insertion delay. Your registers that drive or
 take the engine's ports must therefore be clocked at the engine's clock pin plus the
 engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
-The engine's mean arrivals in run E23, counted from its clock pins:
+The engine's mean arrivals in run E31 (release 1.1), counted from its clock pins, are
+70.8 ps earlier at the slow corner than in release 1.0 (494.2 ps, run E23):
 
 ==========  ==========  ============  ==========
 Clock       Slow        Typical       Fast
 ==========  ==========  ============  ==========
-``clk``     494.2 ps    353.6 ps      273.6 ps
-``hclk``    182.4 ps    134.9 ps      107.2 ps
+``clk``     423.4 ps    305.6 ps      237.9 ps
+``hclk``    190.9 ps    142.4 ps      114.1 ps
 ==========  ==========  ============  ==========
 
 Your side of each path must fit in the rest of the period:
@@ -155,34 +156,32 @@ Known weaknesses and open items
 
 Open items, as ``tb/pending`` lists them:
 
-* Placed cells: 135,508 in the assembled engine against the specification's about
-  112,000. Synthesis and scan stitching give 110,703; repair cells (13,441, of which
-  7,121 in the engine for slew and setup), hold cells (4,915), port buffers (4,541) and
-  clock buffers (1,908) add the rest.
-* Hold cells on the south-edge inputs: 2,133 for 1,239 inputs, 4.3% of the engine's
-  cells. They pay for 5% on-chip variation over the engine's mean clock arrival of 494 ps
-  at the slow corner (review row R2-6, ``runs/hold_closure.rst``).
+* Placed cells: 131,449 in the assembled engine against the specification's about
+  112,000. Synthesis and scan stitching give 110,716; repair cells (9,492, of which 3,732
+  in the engine), hold cells (5,119), port buffers (4,558) and clock cells (1,564) add the
+  rest.
+* Hold cells on the south-edge inputs: 2,117 for 1,292 inputs, 4.6% of the engine's
+  cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
+  423.4 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
 
 Known weaknesses:
 
-* The lane's SLVT share rose from 10.9% (S-L8) to 27.4%, 0.6 points under the limit of
-  28%. Synthesis gives 2,212 SLVT cells, as before, and layout repair swapped about 3,600
-  more; the cause was not traced.
-* Hold is met with little to spare: +1.9 ps in the lane, +1.4 ps in the engine and
-  +1.5 ps in flat timing, at the fast corner. The last hold repair aims the ends that
-  miss 2 ps past 0 and leaves ends that meet hold as they are. The router's timer read
-  the lane 0.6 ps more pessimistic than sign-off's on the same parasitics, in the one
-  comparison made.
+* Hold is met with little to spare at the fast and slow corners. The last hold repair
+  aims the ends that miss 2 ps past 0 and leaves ends that meet hold as they are.
 * The lane pin-group budgets come from two placements of the spine, widened by 15 ps and
-  75 ps. A spine placed differently can leave one, which flat timing then reports.
-* The lane's insertion delay rose to a mean of 282 ps at the slow corner (234 ps before
-  the pin-group budgets), and the engine, balanced to it, to 494 ps.
+  75 ps, and hold the shares of a third. The table-load group has the least room, because
+  the stages' table-load registers sit behind clock gates.
+* The router's cures against coupling noise are off. No limit asks for them and sign-off
+  judges no crosstalk, so coupling noise on the nets into and over the lanes is not
+  judged.
 * The SRAMs' timing and power come from abstract, typical-only models. Their timing is
   derated by 10% and their power (4 mW and 2 mW) is the specification's estimate, so the
   power and IR-drop figures are estimates.
 * The three corners' parasitics are the same values, because the kit has one extraction
   rule set.
-* Six surviving mutants are argued unobservable in ``runs/mutants.rst``, from the RTL and
+* Surviving mutants are argued unobservable in ``runs/mutants.rst``, from the RTL and
   simulation, without a proof.
+* The sign-off command's proof of the lane against its RTL leaves 157 of 13,101 compare
+  points, sums of the lane slices, to 20,000 random cycles (``doc/release_notes.rst``).
 * The lane's DRC run checks sample windows of the lane, and the engine's run samples the
   lane instances again.

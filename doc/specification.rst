@@ -370,9 +370,17 @@ timing views, to avoid hold buffers on the buses between the spine and the lanes
 lane the SRAMs hang on the register tree: each SRAM clock pin gets a buffer of its own on
 the leaf of the nearest register, since a clock pin loads a leaf as much as its registers
 do. The balance costs hold cells at the south-edge inputs instead. With a mean clock
-arrival of 494 ps at the slow corner, 5% derates and a minimum input delay of 0, the
-engine's 1,239 south inputs that need them take 2,133 of the kit's delay cells (run E23,
-review row R2-6), while the buses to the lanes take none. The port budgets count from the
+arrival of 423.4 ps at the slow corner, 5% derates and a minimum input delay of 0, the
+engine's 1,292 south inputs that need them take 2,117 hold cells (run E31, review row
+R2-6), while the buses to the lanes take none.
+
+The lane's tree is built from its three strongest clock buffers, at most 35 ps of skew,
+which gives a mean register arrival of 218.6 ps at the slow corner (run L21). The
+engine's tree keeps the builder's own choice of buffers and 30 ps of skew, because the
+table-load registers of the lane stages sit behind clock gates and a tighter choice
+clocked them late enough to leave their lane pin-group budget (run E27). Those registers,
+and the lanes' own table-load input registers, take a clock only in a cycle that carries
+a table load, since a table write alone reads them. The port budgets count from the
 mean clock arrival at the port registers, so the later clock of the balanced port
 registers does not shorten them, and the port registers must stay close to that mean.
 
@@ -583,6 +591,27 @@ Results and errors     done_valid, done_survive,    none             none       
                        error_tag
 Reset and scan         reset_in, scan_in, scan_out  49 to 542 ps     30 to 620 ps    see below         0 to 400 ps
 =====================  ===========================  ===============  ==============  ================  ==============
+
+The shares were measured again on the layouts of release 1.1, whose lane tree is about
+63 ps shorter and whose spine registers of the table loads sit behind clock gates (run
+E31 with four lanes of L21, three corners). Every share lies within its budget, so the
+budgets stand:
+
+=====================  ===============  ===============
+Lane pin group         Input share      Output share
+=====================  ===============  ===============
+Returns                53 to 414 ps     32 to 257 ps
+Metadata               46 to 279 ps     18 to 202 ps
+Table load             44 to 238 ps     none
+Live queries           47 to 188 ps     none
+Results and errors     none             -11 to 474 ps
+Reset and scan         44 to 543 ps     see below
+=====================  ===============  ===============
+
+The table-load share grew by about 45 ps and has the least room. The gated stage
+registers are clocked within a few ps of the mean arrival, so the growth is in the data
+path, a small scan flop driving the long wire to the lane's pin: with the lane's own choice of clock buffers in the engine's tree it read
+270.2 ps against its 270 ps at the slow corner (run E27), which flat timing reported.
 
 The minimum of every input group is above 0, because the spine's register and wire give
 at least 43 ps after the lane's mean arrival even at the fast corner. The lane therefore
