@@ -1,6 +1,13 @@
 # Router repair options
 source [file join [file dirname [info script]] .. flow common hold_repair.tcl]
 
+# Keep the port buffers on levels that ask for it
+# The setting does not carry over from placement's database: E32's power recovery took out
+# the buffers of eight engine inputs on global routes.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+  set_opt_config -keep_port_buffers 1
+}
+
 # Repair on global routes: port budgets taken again from the routes, setup, the recovery
 # of idle repair cells where the level asks for it, then hold with the delay cells. Hold
 # repair pads ends that already meet the margin unless it keeps nothing in hand there. At

@@ -45,6 +45,9 @@ export EXTRACT_ARGS = -for_timing
 # (run L14).
 export SETUP_REPAIR_ARGS = -few_cells
 
+# Settings before global placement
+export PRE_GLOBAL_PLACE_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pre_global_place.tcl
+
 # Slew repair of the last hold repair session: the nets of test ports under case analysis
 # are repaired too
 export ECO_DESIGN_ARGS = -case_ports
