@@ -64,7 +64,8 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # Lane placement and its timing
 $(LANE)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
-    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl $(LANE_SETTINGS) FORCE
+    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl \
+    tools/pre_global_place.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/3_place.odb: $(LANE)/place.sum
@@ -181,7 +182,8 @@ engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 
 # Engine placement and its timing
 $(ENGINE)/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
-    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl $(ENGINE_SETTINGS) FORCE
+    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl \
+    tools/pre_global_place.tcl $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE)/place.sum
@@ -561,7 +563,7 @@ scan-shift-bad: $(LANE)/final/lane.v
 # Census of power, thresholds, clock tree and repair cells of both final levels, after
 # both sign-off runs (runs/census_1_0.rst); CENSUS_RUNS names the sign-off and layout runs
 CENSUS := $(BUILD)/census
-CENSUS_RUNS ?= --lane-run S-L11 --engine-run S-E10 --engine-layout E30
+CENSUS_RUNS ?= --lane-run S-L13 --engine-run S-E11 --engine-layout E31
 CENSUS_STAGES := 1_synth 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route_base 6_final
 CENSUS_SESSION = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/$(2) $(3)) > $(CENSUS)/$(4).log 2>&1
 

@@ -49,12 +49,15 @@ report_recovery before
 
 # Collect the repair buffers whose nets keep slack on both sides
 # Buffers on ports under case analysis stay, since their nets are not timed in this mode
-# and only their buffer tree keeps the slew of the scan enable within limits.
+# and only their buffer tree keeps the slew of the scan enable within limits. Buffers at a
+# port stay too, since sign-off requires one at every port: taken out, they left eight
+# engine inputs driving logic directly (run E32).
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![regexp {^(load_slew|max_|wire|fanout|rebuffer|split)[0-9]*$} $name]} continue
   if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0 || [llength [[[$inst findITerm Y] getNet] getBTerms]] > 0} continue
   set pin [get_pins $name/Y]
   set setup_slack [get_property $pin slack_max]
   set hold_slack [get_property $pin slack_min]

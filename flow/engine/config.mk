@@ -66,6 +66,9 @@ export SCAN_FEEDS = clk 0 31 190
 export SCAN_BAND = 10.8
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
+# Port buffers kept through timing-driven placement (tools/pre_global_place.tcl)
+export KEEP_PORT_BUFFERS = 1
+
 # Buffers on the test ports, which repair leaves alone under case analysis
 export CASE_PORT_BUFFERS = test_mode scan_en
 export CASE_PORT_BUFFER = BUFx4_ASAP7_75t_R
