@@ -169,9 +169,9 @@ flow run that covers it.
      - medium
      - The hold cells are the kit's delay cells (HB1xp67 to HB4xp67), freed for hold repair
        only, which give up to 2.3 times a BUFx2's delay. The south-edge class fell to
-       2,133 cells (184 um2) for 1,239 ends in run E23, and to 2,117 cells for 1,292 ends in
-       run E31, whose tree is 70.8 ps shorter; the router's noise cures had padded these
-       inputs until release 1.1. Clocking the port registers from an
+       2,133 cells (184 um2) for 1,239 ends in run E23, and to 1,497 cells for 1,185 ends in
+       run E33, whose tree is 74.1 ps shorter and whose inputs keep their buffers at the
+       pins. Clocking the port registers from an
        early branch with an opposite-edge stage behind them was not adopted: it adds about
        1,400 flops (510 um2 of SDFLx1, three times the hold cells' area), one cycle on every
        south input and on the ready round trip (so the lane's return FIFO and its ready
@@ -179,7 +179,7 @@ flow run that covers it.
        lane's own insertion delay (about 300 ps at the slow corner, set by its gated
        branches), to which the engine is balanced. The remaining cost is recorded.
      - ``make hold-census`` at both corners, run records ``runs/hold_closure.rst`` (E23)
-       and ``runs/recovery_1_1.rst`` (E31)
+       and ``runs/recovery_1_1.rst`` (E33)
    * - AHB-1
      - Found by the bench run ``ahb_core_resets``, not by a review: the ``hclk`` side raises a
        register request from a stale copy of the core's ready flag just as a core reset
@@ -211,8 +211,9 @@ flow run that covers it.
        tree.
      - high
      - The last hold repair session repairs slew and capacitance on the extracted wires
-       first, the nets of ports under case analysis included, with a 10% margin. E31's
-       worst slew is 287.6 ps at the slow corner.
+       first, with a 10% margin and the test ports freed from case analysis, since the
+       router computes no slew on a constant net (the sign-off run of E31 still failed
+       slew there). E33's worst slew is 288.0 ps at the slow corner.
      - Sign-off electrical check of the engine (slew, both modes, three corners)
    * - R3-3
      - The integration notes gave the parent the release 1.0 arrivals (494.2 ps at the slow

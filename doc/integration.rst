@@ -42,14 +42,14 @@ budget counts from that mean arrival, and the engine's tree balances its registe
 the lanes' clock pins plus the lanes' own insertion delay. Your registers that drive or
 take the engine's ports must therefore be clocked at the engine's clock pin plus the
 engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
-The engine's mean arrivals in run E31 (release 1.1), counted from its clock pins, are
-70.8 ps earlier at the slow corner than in release 1.0 (494.2 ps, run E23):
+The engine's mean arrivals in run E33 (release 1.1), counted from its clock pins, are
+74.1 ps earlier at the slow corner than in release 1.0 (494.2 ps, run E23):
 
 ==========  ==========  ============  ==========
 Clock       Slow        Typical       Fast
 ==========  ==========  ============  ==========
-``clk``     423.4 ps    305.6 ps      237.9 ps
-``hclk``    190.9 ps    142.4 ps      114.1 ps
+``clk``     420.1 ps    293.6 ps      222.2 ps
+``hclk``    190.0 ps    140.1 ps      111.2 ps
 ==========  ==========  ============  ==========
 
 Your side of each path must fit in the rest of the period:
@@ -156,13 +156,13 @@ Known weaknesses and open items
 
 Open items, as ``tb/pending`` lists them:
 
-* Placed cells: 131,449 in the assembled engine against the specification's about
-  112,000. Synthesis and scan stitching give 110,716; repair cells (9,492, of which 3,732
-  in the engine), hold cells (5,119), port buffers (4,558) and clock cells (1,564) add the
+* Placed cells: 130,889 in the assembled engine against the specification's about
+  112,000. Synthesis and scan stitching give 110,765; repair cells (9,568, of which 3,808
+  in the engine), hold cells (4,343), port buffers (4,566) and clock cells (1,647) add the
   rest.
-* Hold cells on the south-edge inputs: 2,117 for 1,292 inputs, 4.6% of the engine's
+* Hold cells on the south-edge inputs: 1,497 for 1,185 inputs, 3.3% of the engine's
   cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
-  423.4 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
+  420.1 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
 
 Known weaknesses:
 

@@ -370,8 +370,8 @@ timing views, to avoid hold buffers on the buses between the spine and the lanes
 lane the SRAMs hang on the register tree: each SRAM clock pin gets a buffer of its own on
 the leaf of the nearest register, since a clock pin loads a leaf as much as its registers
 do. The balance costs hold cells at the south-edge inputs instead. With a mean clock
-arrival of 423.4 ps at the slow corner, 5% derates and a minimum input delay of 0, the
-engine's 1,292 south inputs that need them take 2,117 hold cells (run E31, review row
+arrival of 420.1 ps at the slow corner, 5% derates and a minimum input delay of 0, the
+engine's 1,185 south inputs that need them take 1,497 hold cells (run E33, review row
 R2-6), while the buses to the lanes take none.
 
 The lane's tree is built from its three strongest clock buffers, at most 35 ps of skew,
@@ -594,21 +594,21 @@ Reset and scan         reset_in, scan_in, scan_out  49 to 542 ps     30 to 620 p
 
 The shares were measured again on the layouts of release 1.1, whose lane tree is about
 63 ps shorter and whose spine registers of the table loads sit behind clock gates (run
-E31 with four lanes of L21, three corners). Every share lies within its budget, so the
+E33 with four lanes of L21, three corners). Every share lies within its budget, so the
 budgets stand:
 
 =====================  ===============  ===============
 Lane pin group         Input share      Output share
 =====================  ===============  ===============
-Returns                53 to 414 ps     32 to 257 ps
-Metadata               46 to 279 ps     18 to 202 ps
-Table load             44 to 238 ps     none
-Live queries           47 to 188 ps     none
-Results and errors     none             -11 to 474 ps
-Reset and scan         44 to 543 ps     see below
+Returns                40 to 395 ps     33 to 276 ps
+Metadata               37 to 300 ps     16 to 213 ps
+Table load             39 to 219 ps     none
+Live queries           39 to 189 ps     none
+Results and errors     none             -12 to 408 ps
+Reset and scan         39 to 410 ps     see below
 =====================  ===============  ===============
 
-The table-load share grew by about 45 ps and has the least room. The gated stage
+The table-load share grew by about 26 ps and has the least room. The gated stage
 registers are clocked within a few ps of the mean arrival, so the growth is in the data
 path, a small scan flop driving the long wire to the lane's pin: with the lane's own choice of clock buffers in the engine's tree it read
 270.2 ps against its 270 ps at the slow corner (run E27), which flat timing reported.

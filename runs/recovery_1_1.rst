@@ -1,4 +1,4 @@
-Recovery runs L15 to L21 and E24 to E31
+Recovery runs L15 to L21 and E24 to E33
 =======================================
 
 These runs fix the costs that the census of release 1.0 (``census_1_0.rst``) traced to
@@ -8,7 +8,7 @@ is read on the final layout's parasitics, extracted as sign-off extracts them, o
 a session: setup at the slow corner and hold as the worse of the slow and fast corners.
 The mean insertion delay is the registers' mean clock arrival at the slow corner, from
 which the port budgets count. Cell counts leave out fill and tap cells and, in the engine,
-the lanes. L21 and E31 are the layouts of release 1.1.
+the lanes. L21 and E33 are the layouts of release 1.1.
 
 Setup repair on failing paths only (L15)
 ----------------------------------------
@@ -179,8 +179,8 @@ E30 was built again on L21's views, which changed the engine's synthesis (36,852
 against 37,250) and its recovery (3,106 buffers taken out, 3,477 slew and setup buffers
 left). The sign-off read of L21's hold, +0.7 ps, is still 2.6 ps under the router's.
 
-Slew of the test-mode tree (E30, E31)
--------------------------------------
+Slew of the test-mode tree and port buffers (E30 to E33)
+--------------------------------------------------------
 
 A second whole sign-off run with ``--record``, on L21, was stopped when a timing session of
 E30 outside the flow (design review row R3-2) found the engine's routed slew over its limit
@@ -193,46 +193,60 @@ In release 1.0 the noise cures had put five buffers on that tree on global route
 them, the case-port repair on global routes found the net within its limit on estimated
 wires, and routing took it over.
 
-Fix: each round of the last hold repair first repairs slew and capacitance on the
-extracted wires, the nets of ports under case analysis included, with a 10% margin. In
-E31 the first round found 4 slew violations and inserted 4 buffers, and the worst slew at
-the slow corner is 287.6 ps (``gen_stage[3].u_stage.table_data[99]``). The lane's rounds
-found nothing to repair, so L21 stands.
+First fix (E31): each round of the last hold repair repairs slew and capacitance on the
+extracted wires, with a 10% margin and the nets of ports under case analysis included.
+The lane's sign-off run on L21 (S-L12) then passed, and the engine's (on E31) failed::
+
+   fail slew/func/SS: 3 pins over; worst rebuffer2661/A 0.3329 ns (at most 0.32)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: ahb_hwdata[22], ahb_hwdata[8]
+
+The router computes no slew on a net under case analysis, so the repair had not seen the
+tree. And timing-driven placement had taken out the buffers of two AHB inputs, which
+sign-off requires at every port that switches; 1.0's placement had kept them.
+
+Second fix: the last repair frees the test ports from case analysis for its slew repair,
+and the engine keeps its port buffers through placement and global routes. E32 showed
+that the setting does not carry over between stages, and that the recovery of idle
+repair cells took out eight rebuffers that stood alone at inputs; the recovery now leaves
+every buffer at a port. E33 has a buffer at every port, and its worst slew at the slow
+corner is 288.0 ps (``gen_stage[2].u_stage.table_data[99]``). The lane's rounds found
+nothing to repair, so L21 stands. With the input buffers at their pins, the south-edge
+hold cells fell from 2,117 (E31) to 1,497.
 
 Release 1.1 layouts
 -------------------
 
 =========================  ===========  ===========  ===========  ===========
-Figure                     L14          L21          E23          E31
+Figure                     L14          L21          E23          E33
 =========================  ===========  ===========  ===========  ===========
-Placed cells               21,385       21,268       49,968       46,377
-Synthesis and scan         18,398       18,466       37,111       36,852
-Repair cells               1,580        1,440        7,121        3,732
-Hold cells                 481          499          2,991        3,123
-Port buffers               740          740          1,581        1,598
-Clock cells                186          123          1,164        1,072
-SLVT share                 27.4%        10.0%        3.5%         6.4%
-Mean insertion, slow       282.0 ps     218.6 ps     494.2 ps     423.4 ps
+Placed cells               21,385       21,268       49,968       45,817
+Synthesis and scan         18,398       18,466       37,111       36,901
+Repair cells               1,580        1,440        7,121        3,808
+Hold cells                 481          499          2,991        2,347
+Port buffers               740          740          1,581        1,606
+Clock cells                186          123          1,164        1,155
+SLVT share                 27.4%        10.0%        3.5%         6.8%
+Mean insertion, slow       282.0 ps     218.6 ps     494.2 ps     420.1 ps
 Setup, flat                n/a          n/a          +17.9 ps     +17.6 ps
 Hold, flat                 n/a          n/a          +1.5 ps      +3.1 ps
 =========================  ===========  ===========  ===========  ===========
 
-The assembled engine holds 131,449 placed cells against 135,508. Flat timing of E31 with
+The assembled engine holds 130,889 placed cells against 135,508. Flat timing of E33 with
 four L21 lanes met every corner and mode with every lane pin-group share within its
 budget, the lane-boundary check passed at the three corners, and the floorplan check and
 the hand-off check passed. Global routing ended without overflow and detailed routing
-without violations at both levels. The sign-off figures of L21 and E31 are in
+without violations at both levels. The sign-off figures of L21 and E33 are in
 ``release.rst``.
 
 What was not checked
 --------------------
 
-* Runs L15 to L20 and E24 to E30 were judged by the flow's and the project's own timing,
-  not by sign-off, apart from S-L11 on L19. The sign-off runs of L21 and E31 are in
-  ``release.rst``.
+* Runs L15 to L20 and E24 to E32 were judged by the flow's and the project's own timing,
+  not by sign-off, apart from S-L11 on L19 and the failed run on E31. The sign-off runs of
+  L21 and E33 are in ``release.rst``.
 * The hold cells of L15, L18 and L20 were not counted by the census.
 * The engine's south-edge hold cells rose from 2,133 to 2,556 in E29, because the
-  noise-cure buffers had padded those inputs, and stand at 2,117 in E31. They stay an
+  noise-cure buffers had padded those inputs, and stand at 1,497 in E33. They stay an
   open item.
 * Removing the noise cures leaves coupling noise unguarded. Sign-off judges no crosstalk,
   and no limit of the specification asks for it.
