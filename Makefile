@@ -563,7 +563,7 @@ scan-shift-bad: $(LANE)/final/lane.v
 # Census of power, thresholds, clock tree and repair cells of both final levels, after
 # both sign-off runs (runs/census_1_0.rst); CENSUS_RUNS names the sign-off and layout runs
 CENSUS := $(BUILD)/census
-CENSUS_RUNS ?= --lane-run S-L13 --engine-run S-E11 --engine-layout E31
+CENSUS_RUNS ?= --lane-run S-L13 --engine-run S-E12 --engine-layout E33
 CENSUS_STAGES := 1_synth 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route_base 6_final
 CENSUS_SESSION = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/$(2) $(3)) > $(CENSUS)/$(4).log 2>&1
 

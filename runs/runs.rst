@@ -11,40 +11,78 @@ worst slack over every corner and mode. Area is the flow's design area (cells, t
 macros) and its share of the core, or the placed standard cells' area. Hold cells and
 placed cells are ``make hold-census``'s (placed cells leave out fill and tap cells and
 the lanes inside the engine). The sign-off rows from L10 to E23 are the slack check
-alone (``--only slack,electrical,sdc,clocks``); E20 is flat timing.
+alone (``--only slack,electrical,sdc,clocks``); E20 is flat timing. Power is the sign-off
+run's, on the workload, with the specification's SRAM estimates. SLVT is the share of
+SLVT cells among the level's cells, fill and taps left out. Insertion is the registers'
+mean clock arrival at the slow corner.
 
-=====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ====================  =============================================
-Run    Level   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Hold cells  Placed cells  Area (um2, util.)     Change
-=====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ====================  =============================================
-L1     lane    placement  +18.6     0         -5.4       n/a       n/a    n/a         n/a           10,968 (53%)          first full lane
-E1     engine  placement  -159.2    -120,467  -2.7       n/a       n/a    n/a         n/a           n/a                   QUEUE_DEPTH 32, 25 um spine
-E2     engine  placement  -57.1     -228      +1.3       n/a       n/a    n/a         n/a           90,509 (93%)          tree compare in queue entries
-E3     engine  placement  -143.5    -10,594   +1.3       n/a       n/a    n/a         n/a           90,536 (93%)          skid select copies
-E4     engine  placement  -42.3     -83       +1.3       n/a       n/a    n/a         n/a           90,486 (85%)          40 um spine, 357.7 x 298.1 um
-E5     engine  placement  +20.7     0         +1.5       n/a       n/a    n/a         n/a           89,334 (84%)          QUEUE_DEPTH 27
-L9     lane    route      +30.9     0         +9.9       0         0      3,795       n/a           23,349 cells (56%)    routed lane, 3,795 hold buffers
-E17    engine  route      +40.7     0         +15.0      0         0      10,560      n/a           n/a                   routed engine, 10,560 hold buffers
-S-L6   lane    sign-off   +27.5     0         +11.0      0         0      n/a         n/a           24,937 cells (56.3%)  SIGNOFF PASS
-S-E5   engine  sign-off   +55.8     0         +10.4      0         4,329  n/a         n/a           8,872 um2 of cells    FAIL: slew, gate sim, M4.W.3
-S-L7   lane    sign-off   +27.7     0         +11.2      0         0      n/a         n/a           3,408 um2 of cells    PASS: memory vias, port buffer
-E18    engine  route      n/a       n/a       n/a        0         0      n/a         n/a           n/a                   two buffers at lane clock pins
-E19    engine  flat       +25.7     0         +8.9       0         0      n/a         n/a           n/a                   one buffer at lane clock pins
-S-E6   engine  sign-off   +51.1     0         +8.5       0         0      n/a         n/a           8,756 um2 of cells    SIGNOFF PASS
-S-L8   lane    sign-off   +27.7     0         +11.2      0         0      3,637       24,613        3,408 um2 of cells    PASS on the final commit
-S-E7   engine  sign-off   +51.1     0         +8.5       0         0      10,901      57,663        8,756 um2 of cells    PASS on the final commit
-L10    lane    sign-off   +24.1     0         +2.5       0         0      483         21,623        3,157 um2 of cells    lane pin-group budgets, delay cells
-L11    lane    sign-off   +30.3     0         +3.5       0         0      1,218       22,105        3,193 um2 of cells    budgets widened, scan inputs buffered
-L13    lane    sign-off   +40.5     0         +1.8       0         0      774         21,610        3,156 um2 of cells    last hold repair on extracted wires
-L14    lane    sign-off   +29.7     0         +1.9       0         0      481         21,385        3,164 um2 of cells    no hold repair on the tree
-E20    engine  flat       +16.8     0         -3.7       0         0      5,601       53,579        8,353 um2 of cells    delay cells, margin 5 ps
-E21    engine  sign-off   +137.8    0         -2.3       0         0      7,849       54,650        8,426 um2 of cells    margin 10 ps
-E22    engine  sign-off   +157.0    0         +2.6       0         0      4,927       51,979        8,271 um2 of cells    last hold repair on extracted wires
-E23    engine  sign-off   +132.8    0         +1.4       0         0      2,991       49,968        8,149 um2 of cells    no hold repair on the tree; flat +17.9 / +1.5
-S-L9   lane    sign-off   +29.7     0         +1.9       0         0      481         21,385        3,164 um2 of cells    PASS, --record, release build
-S-E8   engine  sign-off   +51.9     0         +1.4       0         0      2,991       49,968        8,149 um2 of cells    PASS, --record, release build
-S-L10  lane    sign-off   +29.7     0         +1.9       0         0      481         21,385        3,164 um2 of cells    PASS, --release on 618ad3b
-S-E9   engine  sign-off   +51.9     0         +1.4       0         0      2,991       49,968        8,149 um2 of cells    PASS, --release on 618ad3b
-=====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ====================  =============================================
+From L15 on, a route row gives the final layout's slack on wires extracted as sign-off
+extracts them, one corner a session (setup at the slow corner, hold the worse of slow and
+fast), and a flat row gives the engine's flat timing with its four lanes
+(``recovery_1_1.rst``).
+
+The setup slack of E21, E22 and E23 is not the sign-off check's figure. It is the first
+path of the slack check's setup report, which lists the ``path delay`` group first: the
+clock-domain crossings from ``hclk`` to ``clk`` that ``set_max_delay`` bounds, such as
+``u_ahb_slave.request_address[8]`` to ``u_registers.read_data[28]`` at +132.8 ps on E23.
+The check's own figure, ``setup_slack_ns``, is the worst over every group, corner and mode,
+which S-E8 and S-E9 give: +51.9 ps on E23's layout, in the ``clk`` group
+(``u_threshold_table.u_add.b_reg[28]`` to ``raw_sum_reg[18]``). The slack check alone, run
+again on E23's layout for this note, gave +51.9 ps and listed the +132.8 ps path first.
+E21 and E22 no longer exist to be timed again.
+
+=====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
+Run    Level   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Hold cells  Placed cells  Power (mW)  SLVT   Insertion (ps)  Area (um2, util.)     Change
+=====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
+L1     lane    placement  +18.6     0         -5.4       n/a       n/a    n/a         n/a           n/a         n/a    n/a             10,968 (53%)          first full lane
+E1     engine  placement  -159.2    -120,467  -2.7       n/a       n/a    n/a         n/a           n/a         n/a    n/a             n/a                   QUEUE_DEPTH 32, 25 um spine
+E2     engine  placement  -57.1     -228      +1.3       n/a       n/a    n/a         n/a           n/a         n/a    n/a             90,509 (93%)          tree compare in queue entries
+E3     engine  placement  -143.5    -10,594   +1.3       n/a       n/a    n/a         n/a           n/a         n/a    n/a             90,536 (93%)          skid select copies
+E4     engine  placement  -42.3     -83       +1.3       n/a       n/a    n/a         n/a           n/a         n/a    n/a             90,486 (85%)          40 um spine, 357.7 x 298.1 um
+E5     engine  placement  +20.7     0         +1.5       n/a       n/a    n/a         n/a           n/a         n/a    n/a             89,334 (84%)          QUEUE_DEPTH 27
+L9     lane    route      +30.9     0         +9.9       0         0      3,795       n/a           n/a         n/a    n/a             23,349 cells (56%)    routed lane, 3,795 hold buffers
+E17    engine  route      +40.7     0         +15.0      0         0      10,560      n/a           n/a         n/a    n/a             n/a                   routed engine, 10,560 hold buffers
+S-L6   lane    sign-off   +27.5     0         +11.0      0         0      n/a         n/a           n/a         n/a    n/a             24,937 cells (56.3%)  SIGNOFF PASS
+S-E5   engine  sign-off   +55.8     0         +10.4      0         4,329  n/a         n/a           n/a         n/a    n/a             8,872 um2 of cells    FAIL: slew, gate sim, M4.W.3
+S-L7   lane    sign-off   +27.7     0         +11.2      0         0      n/a         n/a           n/a         n/a    n/a             3,408 um2 of cells    PASS: memory vias, port buffer
+E18    engine  route      n/a       n/a       n/a        0         0      n/a         n/a           n/a         n/a    n/a             n/a                   two buffers at lane clock pins
+E19    engine  flat       +25.7     0         +8.9       0         0      n/a         n/a           n/a         n/a    n/a             n/a                   one buffer at lane clock pins
+S-E6   engine  sign-off   +51.1     0         +8.5       0         0      n/a         n/a           n/a         n/a    n/a             8,756 um2 of cells    SIGNOFF PASS
+S-L8   lane    sign-off   +27.7     0         +11.2      0         0      3,637       24,613        n/a         10.9%  234             3,408 um2 of cells    PASS on the final commit
+S-E7   engine  sign-off   +51.1     0         +8.5       0         0      10,901      57,663        n/a         n/a    n/a             8,756 um2 of cells    PASS on the final commit
+L10    lane    sign-off   +24.1     0         +2.5       0         0      483         21,623        n/a         n/a    n/a             3,157 um2 of cells    lane pin-group budgets, delay cells
+L11    lane    sign-off   +30.3     0         +3.5       0         0      1,218       22,105        n/a         n/a    n/a             3,193 um2 of cells    budgets widened, scan inputs buffered
+L13    lane    sign-off   +40.5     0         +1.8       0         0      774         21,610        n/a         n/a    n/a             3,156 um2 of cells    last hold repair on extracted wires
+L14    lane    sign-off   +29.7     0         +1.9       0         0      481         21,385        n/a         27.4%  282.0           3,164 um2 of cells    no hold repair on the tree
+E20    engine  flat       +16.8     0         -3.7       0         0      5,601       53,579        n/a         n/a    n/a             8,353 um2 of cells    delay cells, margin 5 ps
+E21    engine  sign-off   +137.8    0         -2.3       0         0      7,849       54,650        n/a         n/a    n/a             8,426 um2 of cells    margin 10 ps
+E22    engine  sign-off   +157.0    0         +2.6       0         0      4,927       51,979        n/a         n/a    n/a             8,271 um2 of cells    last hold repair on extracted wires
+E23    engine  sign-off   +132.8    0         +1.4       0         0      2,991       49,968        n/a         3.5%   494.2           8,149 um2 of cells    no hold repair on the tree; flat +17.9 / +1.5
+S-L9   lane    sign-off   +29.7     0         +1.9       0         0      481         21,385        54.3        27.4%  282.0           3,164 um2 of cells    PASS, --record, release build
+S-E8   engine  sign-off   +51.9     0         +1.4       0         0      2,991       49,968        241.3       3.5%   494.2           8,149 um2 of cells    PASS, --record, release build
+S-L10  lane    sign-off   +29.7     0         +1.9       0         0      481         21,385        54.3        27.4%  282.0           3,164 um2 of cells    PASS, --release on 618ad3b
+S-E9   engine  sign-off   +51.9     0         +1.4       0         0      2,991       49,968        241.3       3.5%   494.2           8,149 um2 of cells    PASS, --release on 618ad3b
+L15    lane    route      +28.0     0         +2.1       n/a       n/a    n/a         21,478        n/a         14.5%  282.5           n/a                   setup repair on failing paths alone
+E24    engine  grt        +17.0     0         n/a        n/a       n/a    n/a         n/a           n/a         n/a    n/a             n/a                   no noise cures, on L14
+L16    lane    route      n/a       0         n/a        n/a       n/a    408         21,277        n/a         10.1%  254.5           n/a                   table-load clock gates
+E25    engine  flat       +22.6     0         +1.3       n/a       n/a    3,602       47,834        n/a         4.4%   451.4           n/a                   table-load clock gates, no noise cures
+L17    lane    route      +29.0     0         -0.7       n/a       n/a    878         21,657        n/a         9.7%   220.5           n/a                   tree: skew 35, BUFx16f and BUFx24
+E26    engine  route      n/a       n/a       n/a        n/a       n/a    5,719       50,371        n/a         6.6%   403.5           n/a                   tree as L17
+L18    lane    route      +29.0     0         +1.7       n/a       n/a    n/a         21,697        n/a         9.7%   220.5           n/a                   last hold repair one corner a session
+L19    lane    route      +17.6     0         +0.5       0         0      464         21,233        n/a         10.0%  218.6           n/a                   tree: skew 35, BUFx12f to BUFx24
+L20    lane    route      +25.7     0         +1.8       n/a       n/a    n/a         21,178        n/a         10.0%  240.1           n/a                   tree: skew 35, every buffer
+E27    engine  flat       +17.6     0         n/a        n/a       n/a    4,135       48,357        n/a         4.2%   417.3           n/a                   tree as L19; table-load budget missed
+E28    engine  flat       +17.6     0         +1.2       n/a       n/a    3,471       47,994        n/a         n/a    431.2           n/a                   tree: skew 30, every buffer
+E29    engine  flat       +17.6     0         +1.8       0         0      3,419       46,790        n/a         5.6%   430.5           n/a                   recovery of idle repair cells
+S-L11  lane    sign-off   +26.5     0         -2.1       0         0      464         21,233        n/a         10.0%  218.6           n/a                   FAIL hold at table-load inputs; stopped, L19
+L21    lane    route      +26.5     0         +0.7       0         0      499         21,268        n/a         10.0%  218.6           n/a                   last hold repair at 3 ps
+E30    engine  flat       +17.6     0         +2.8       0         0      3,120       46,370        n/a         6.4%   423.4           n/a                   on L21; test_mode slew 333 ps (R3-2)
+S-L12  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --record, L21
+E31    engine  flat       +17.6     0         +3.1       0         0      3,123       46,377        n/a         6.4%   423.4           n/a                   slew repair in the last hold repair
+S-E10  engine  sign-off   n/a       n/a       n/a        0         n/a    3,123       46,377        n/a         6.4%   423.4           n/a                   FAIL slew and port buffers on E31; stopped
+E32    engine  route      n/a       n/a       n/a        0         0      n/a         n/a           n/a         n/a    n/a             n/a                   port buffers kept; recovery took 8 out
+E33    engine  flat       +17.6     0         +3.1       0         0      2,347       45,817        n/a         6.8%   420.1           n/a                   recovery keeps port buffers
+=====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
 -------
@@ -57,10 +95,14 @@ Records
 * ``mutants.rst``: the mutants that survived S-L7 and S-E6, and the hand-off check.
 * ``hold_closure.rst``: the hold cells by class, their causes and runs LX1, L10 to L14 and
   E20 to E23.
-* ``release.rst``: the release build and its runs S-L9, S-E8, S-L10 and S-E9.
+* ``release.rst``: the release builds and their runs, S-L9, S-E8, S-L10 and S-E9 of
+  release 1.0, and S-L12, S-E11, S-L13 and S-E12 of release 1.1.
+* ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
+* ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
+  costs at their causes.
 
-Pictures: ``engine_units.png`` shows the engine of the release run S-E9 with the lanes
-of S-L10, and ``lane_units.png`` the lane of S-L10 (``runs/release.rst``). ``make
+Pictures: ``engine_units.png`` shows the engine of the release run S-E12 (layout E33) with
+the lanes of S-L13 (L21), and ``lane_units.png`` the lane of S-L13 (``runs/release.rst``). ``make
 pictures`` draws both from the final DEFs, without wires and fill cells, and with the
 tap cells faint. Each cell is coloured by the unit in its instance name. Logic that
 synthesis left without a hierarchical name takes the unit it drives through its signal

@@ -2,31 +2,31 @@ name,figure,value
 engine,bench_ahb_max_wait_cycles,16
 engine,bench_load_lost_cycles,149
 engine,bench_refine_msps,848
-engine,cell_area_um2,8149
+engine,cell_area_um2,7832.07
 engine,core_area_um2,106429
 engine,die_area_um2,106622
 engine,excepted_endpoints,2312
 engine,exceptions,17
-engine,hold_slack_ns,0.00144
+engine,hold_slack_ns,0.003053
 engine,max_delays_ns,10.943
 engine,period_ns,0.943
-engine,power_mw,241.334
-engine,setup_slack_ns,0.051941
-engine,synth_cells,37488
-engine,timed_endpoints,60323
-engine,wire_length_um,689712
+engine,power_mw,235.884
+engine,setup_slack_ns,0.060452
+engine,synth_cells,37100
+engine,timed_endpoints,60331
+engine,wire_length_um,698926
 lane,bench_ahb_max_wait_cycles,16
 lane,bench_load_lost_cycles,149
 lane,bench_refine_msps,848
-lane,cell_area_um2,3164.38
+lane,cell_area_um2,3128.98
 lane,core_area_um2,20461.7
 lane,die_area_um2,20547.3
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.001924
+lane,hold_slack_ns,0.000698
 lane,period_ns,0.943
-lane,power_mw,54.2832
-lane,setup_slack_ns,0.029745
-lane,synth_cells,18525
-lane,timed_endpoints,18330
-lane,wire_length_um,253404
+lane,power_mw,53.305
+lane,setup_slack_ns,0.026504
+lane,synth_cells,18498
+lane,timed_endpoints,18332
+lane,wire_length_um,251414
