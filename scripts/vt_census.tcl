@@ -10,7 +10,18 @@ puts "Threshold census of $level at $stage"
 set timed [expr {[info exists ::env(VT_TIMED)] && $::env(VT_TIMED)}]
 if {$timed} {
   source $::env(SCRIPTS_DIR)/load.tcl
-  load_design [file tail $::env(VT_DB)] [file rootname [file tail $::env(VT_DB)]].sdc
+  # A sub-stage such as 4_1_cts has no SDC of its own: take its step's one (4_cts.sdc)
+  set sdc $stage.sdc
+  if {![file exists $::env(RESULTS_DIR)/$sdc]} {
+    set step [lindex [split $stage _] 0]
+    set found [lsort [glob -nocomplain -directory $::env(RESULTS_DIR) -tails ${step}_*.sdc]]
+    if {[llength $found] != 1} {
+      error "no single SDC for $stage in $::env(RESULTS_DIR): [join $found {, }]"
+    }
+    set sdc [lindex $found 0]
+  }
+  puts "Constraints of $stage: $sdc"
+  load_design [file tail $::env(VT_DB)] $sdc
 } else {
   read_db $::env(VT_DB)
 }
