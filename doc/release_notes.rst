@@ -1,6 +1,103 @@
-========================
-Weidena-RRE release 1.0
-========================
+=========================
+Weidena-RRE release notes
+=========================
+
+Release 1.1
+===========
+
+Release 1.1 recovers power and area from the layouts of release 1.0, each cost fixed at
+the cause that the census found (``runs/census_1_0.rst``, ``runs/recovery_1_1.rst``). The
+testbench and its stimulus are unchanged, and the specification's limits too. The README
+gives the release commit and the table of targets against measured results, each figure
+with its run.
+
+What changed since 1.0
+----------------------
+
+* The query-table load registers of the lane stages (1,024 bits) and of each lane (256
+  bits) take their clock through a clock gate enabled by the load strobe, since a table
+  write alone reads them. They drew 2.5 mW of clock-pin power in 1.0.
+* Setup repair changes only the cells of failing paths, and skips its last step. In 1.0
+  it sized every cell of the lane together on global routes and swapped 7,350 cells to
+  another threshold voltage for 65 failing ends.
+* The router's own cures against coupling noise on nets into and over the lanes are off.
+  They took 3,216 buffers in the engine and answer no limit.
+* The engine recovers idle repair cells on global routes: buffers whose nets keep 50 ps of
+  setup and 60 ps of hold slack come out, and slew, setup and power are repaired again
+  with a 10 ps margin. Buffers at ports stay, and the engine keeps its port buffers
+  through timing-driven placement.
+* The lane's clock tree is built from its three strongest clock buffers with up to 35 ps
+  of skew, and its mean insertion delay fell from 282.0 ps to 218.6 ps at the slow
+  corner. The engine's mean arrival, which your registers must match, fell from
+  494.2 ps to 420.1 ps (``doc/integration.rst``).
+* The last hold repair on the routed layout runs three rounds, each with one corner
+  loaded as sign-off times it. Each round first repairs slew on the extracted wires, test
+  ports under case analysis included, and then raises every hold end under 3 ps to 3 ps,
+  which covers the router's and sign-off's different choice of the port budgets'
+  reference register.
+* ``tb/pending`` is the one list of open items, beside the locked testbench.
+
+======================================  ===============  ===============
+Figure                                  Release 1.0      Release 1.1
+======================================  ===============  ===============
+Lane SLVT share                         27.4%            10.0%
+Lane mean insertion delay, slow         282.0 ps         218.6 ps
+Engine mean clock arrival, slow         494.2 ps         420.1 ps
+Engine repair cells                     7,121            3,808
+Lane repair cells                       1,580            1,440
+Hold cells, assembled engine            4,915            4,343
+Placed cells, assembled engine          135,508          130,889
+Lane power (workload, estimate)         54.3 mW          53.3 mW
+Engine power with lanes (estimate)      241.3 mW         235.9 mW
+Clock network, engine with lanes        10.8 mW (4.5%)        9.7 mW (4.1%)
+Setup slack, lane and engine            +29.7, +51.9 ps  +26.5, +60.5 ps
+Hold slack, lane and engine             +1.9, +1.4 ps    +0.7, +3.1 ps
+Flat timing, setup and hold             +17.9, +1.5 ps   +17.6, +3.1 ps
+======================================  ===============  ===============
+
+Release 1.0 figures are those of S-L10, S-E9 and the census; release 1.1 figures those of
+the release runs S-L13 and S-E12, the census of L21 and E33 and of the project's own checks on the same layouts.
+
+Known weaknesses of 1.1
+-----------------------
+
+Open items, as ``tb/pending`` lists them:
+
+* Placed cells: 130,889 in the assembled engine against the specification's about
+  112,000. Synthesis and scan stitching give 110,765; repair cells (9,568), hold cells
+  (4,343), port buffers (4,566) and clock cells (1,647) add the rest.
+* Hold cells on the south-edge inputs: 1,497 for 1,185 inputs, 3.3% of the engine's
+  cells, for 5% on-chip variation over the engine's mean clock arrival of 420.1 ps (review
+  row R2-6).
+
+Known weaknesses:
+
+* The sign-off command's proof of the lane against its RTL is not complete: 157 of its 13,101 compare points,
+  the sums of the lane slices (for example ``g_table[0].u_slice.sum[10]``), rest on
+  20,000 random cycles in 64 runs (S-L13), as in release 1.0.
+  The equivalence checker's own proof of the routed lane (``make equiv-lane``) passes,
+  with the registers free and not paired one to one: it compares the lane's 67 outputs,
+  1,469 memory pins and 27 register inputs of the reference, so it covers the slice sums
+  through everything they drive, but it does not prove those sum registers' next states
+  one by one.
+* Hold is met with little to spare: +0.7 ps in the lane at the slow corner, +3.1 ps in the engine and in flat timing. The router's timer and sign-off's pick
+  different reference registers for the port budgets, and on the lane they read hold
+  2.6 ps apart.
+* The router's cures against coupling noise are off, and no check judges crosstalk.
+* The lane pin-group budgets come from two placements of the spine and hold the shares of
+  a third. The table-load group has the least room, 32 ps at the slow corner, since the
+  stages' table-load registers sit behind clock gates.
+* The engine's recovery of idle repair cells puts back 1,400 slew buffers on nets whose
+  setup buffers it took out. The long spine nets carry repeaters placed by repair, not
+  planned by length and layer; the census found that they were not the cause of the
+  repair cells.
+* The SRAMs' timing and power come from abstract, typical-only models, so the power and
+  IR-drop figures are estimates. The three corners' parasitics are the same values.
+* Surviving mutants are argued unobservable in ``runs/mutants.rst`` without a proof, and
+  the DRC decks run on sampled windows.
+
+Release 1.0
+===========
 
 Release 1.0 is the engine signed off at both levels with the outlines of the RTL freeze,
 built from one clean checkout and handed over with the views that ``make handoff``
@@ -8,7 +105,7 @@ collects. The README gives the release commit and the table of targets against m
 results, each figure with its run.
 
 What 1.0 holds
-==============
+--------------
 
 * The RTL of both levels, frozen at commit 2e287b1 (no RTL change since), with its
   testbench (twelve runs), the reference model and the generated test inputs.
@@ -25,7 +122,7 @@ What 1.0 holds
   the hold census and the hand-off check, each with a bad input that it fails on.
 
 What changed since the first full pass
-======================================
+--------------------------------------
 
 The first full pass ended with the sign-off runs S-L8 and S-E7. Since then:
 
@@ -46,10 +143,10 @@ The first full pass ended with the sign-off runs S-L8 and S-E7. Since then:
 * Layout pictures colour the cells by unit.
 * The design review answers the second review's sixth case (R2-6).
 
-Known weaknesses
-================
+Known weaknesses of 1.0
+-----------------------
 
-Open items, as ``tb/pending`` lists them:
+Open items, as ``signoff/pending`` listed them:
 
 * Placed cells: 135,508 in the assembled engine against the specification's about
   112,000. Synthesis and scan stitching give 110,703; repair cells (13,441, of which

@@ -195,7 +195,7 @@ wires, and routing took it over.
 
 First fix (E31): each round of the last hold repair repairs slew and capacitance on the
 extracted wires, with a 10% margin and the nets of ports under case analysis included.
-The lane's sign-off run on L21 (S-L12) then passed, and the engine's (on E31) failed::
+The lane's sign-off run on L21 (S-L12) then passed, and the engine's on E31 (S-E10) failed::
 
    fail slew/func/SS: 3 pins over; worst rebuffer2661/A 0.3329 ns (at most 0.32)
    fail port_buffers: 2 ports meet logic with no buffer or pad between: ahb_hwdata[22], ahb_hwdata[8]

@@ -1,5 +1,90 @@
-Release runs S-L9, S-E8, S-L10 and S-E9
-=======================================
+Release runs
+============
+
+Release 1.1: S-L12, S-E11, S-L13 and S-E12
+------------------------------------------
+
+Both levels were built in the working folder and judged there by the whole runs with
+``--record``: S-L12 on the lane of L21 passed, and S-E11 on the engine of E33 passed every
+check but ``levels``. The lane's GDS had been streamed again since S-L12 judged it (its
+layout, DEF and views are byte for byte the same), so no lane run had judged that file,
+and without it the engine's power counted the spine alone (22.7 mW) and its drop that
+spine alone. ``signoff run signoff/engine.toml --record --only power``, run after the
+lane's run, renewed the engine's power in ``runs/signoff.csv`` with its lanes (235.9 mW).
+
+A first clean checkout of the release commit, built from nothing with ``make gds
+lane-views handoff THREADS=4``, gave both final DEFs and the hand-off files byte for byte
+as the working folder's, and a first S-L13 on it passed. The machine was replaced before
+S-E12 had ended, and that build and its reports were lost; no figure here comes from
+them.
+
+The release runs were then made again on a second clean checkout of commit 41e25e7, in
+``/var/cache`` with an empty build folder: ``make signoff THREADS=14
+SIGNOFF_FLAGS=--release`` built both levels to GDS, ran S-L13 and S-E12, and then the
+project's own checks on the same layouts; ``make handoff`` followed. Its lane views equal
+the committed ones in ``handoff/`` byte for byte (sign-off's ``rebuilt`` check passed at
+both levels), its lane DEF equals that of a CI run built beside it from the same commit,
+and both runs' ``record`` check found every figure of ``runs/signoff.csv`` again, to the
+last digit printed.
+
+Durations of that build on this machine (15 cores), from the file times and logs; a
+local CI run (33 minutes) shared the machine during the first half hour:
+
+=========================================================  ==================
+Step                                                       Minutes
+=========================================================  ==================
+Lane to GDS                                                5
+Lane views and S-L13 (``--release``, 14 cores)             25
+Engine to GDS                                              9
+S-E12 (``--release``, 14 cores)                            67
+Own checks (flat, boundary, floorplan, totals, scan         8
+shift, hold census)
+Whole ``make signoff`` with ``--release``                  115
+``make handoff`` after it                                  0.9 (52 s)
+=========================================================  ==================
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+Both release runs give SIGNOFF PASS: S-L13 with 29 checks passed (lock, frozen, antenna,
+levels and faults not applicable), S-E12 with 30 (lock, frozen, antenna and faults not
+applicable; ``levels`` found S-L13's report a PASS). S-L12 gave the same lane figures, and
+S-E11 the same engine figures, power apart as said above.
+
+=====================================  ===============  ===============
+Figure                                 Lane (S-L13)     Engine (S-E12)
+=====================================  ===============  ===============
+Setup slack, worst corner and mode     +26.5 ps         +60.5 ps
+Hold slack, worst corner and mode      +0.7 ps          +3.1 ps
+Outline (die area)                     20,547 um2       106,622 um2
+Placed cells                           21,268           45,817
+Placed cell area                       3,129 um2        7,832 um2
+Clock latency and skew (own regs.)     218.6 ps, 31 ps  420.1 ps, 26 ps
+Power (workload, SRAM estimates)       53.3 mW          235.9 mW, lanes included
+Static IR drop, worst rail             0.74%            1.76%
+DRC violations (deck on sampled        0 (42 of 208)    0 (216 of 1,080)
+windows)
+=====================================  ===============  ===============
+
+The project's own checks in the same ``make signoff``: flat timing met every corner and
+mode (setup +17.6 ps at the slow corner, hold +3.1 ps at the fast one) and every lane
+pin-group share stayed within its budget; the lane-boundary check passed at the three
+corners (skew -21.9 to +24.7 ps, insertion within 15.5 ps of the view); the floorplan
+check passed (31 items in the lane, 24 in the engine); the SLVT share is 10.0% in the
+lane and 6.8% in the engine, against 28%; the IR-drop sums are VDD 0.66% + 1.76% = 2.42%
+and VSS 0.74% + 1.24% = 1.97%, against 3%; the scan shift simulation passed every chain
+(54 items); and the hold census counts 499 hold cells in the lane and 2,347 in the
+engine. ``make handoff`` passed its 35 checks, and its manifest names commit 41e25e7 and
+both PASS verdicts.
+
+``make census`` then ran on the same build in two minutes. Its first try stopped, since
+the threshold census looked for an SDC of the clock-tree sub-stage (``4_1_cts.sdc``),
+which the working folder held and a clean build does not write; it now takes the step's own
+(``4_cts.sdc``). Its power sums equal both runs' figures, and its threshold counts those
+of the census in ``recovery_1_1.rst`` (lane 10.0%, engine 6.8% SLVT on the final layouts).
+
+Release 1.0: S-L9, S-E8, S-L10 and S-E9
+---------------------------------------
 
 All four runs judged one build, made from a clean checkout of commit 1004944 in a
 folder of its own with an empty home folder: ``make signoff`` built the lane, ``make
@@ -25,8 +110,8 @@ checks
 ``make handoff`` after it                                  0.4 (24 s)
 =========================================================  ==================
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 Both release runs give SIGNOFF PASS: S-L10 with 29 checks passed (lock, frozen, antenna,
 levels and faults not applicable), S-E9 with 30 (lock, frozen, antenna and faults not
@@ -60,8 +145,8 @@ The lane's SLVT share rose from 10.9% in S-L8 to 27.4%: synthesis gave 2,212 SLV
 of 18,525, as before, and layout repair swapped about 3,600 more. The cause was not traced
 in this work, and the share stands 0.6 points under the limit.
 
-What was not judged
--------------------
+What was not judged in 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lock check had nothing to compare in the release folder, which holds only the
 project; CI runs it in the project's own folder. The DRC decks ran on sampled windows:

@@ -82,6 +82,9 @@ E31    engine  flat       +17.6     0         +3.1       0         0      3,123 
 S-E10  engine  sign-off   n/a       n/a       n/a        0         n/a    3,123       46,377        n/a         6.4%   423.4           n/a                   FAIL slew and port buffers on E31; stopped
 E32    engine  route      n/a       n/a       n/a        0         0      n/a         n/a           n/a         n/a    n/a             n/a                   port buffers kept; recovery took 8 out
 E33    engine  flat       +17.6     0         +3.1       0         0      2,347       45,817        n/a         6.8%   420.1           n/a                   recovery keeps port buffers
+S-E11  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        22.7        6.8%   420.1           7,832 um2 of cells    FAIL levels alone; spine power alone; E33
+S-L13  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --release on 41e25e7
+S-E12  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        235.9       6.8%   420.1           7,832 um2 of cells    PASS, --release on 41e25e7
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
