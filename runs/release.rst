@@ -51,6 +51,27 @@ levels and faults not applicable), S-E12 with 30 (lock, frozen, antenna and faul
 applicable; ``levels`` found S-L13's report a PASS). S-L12 gave the same lane figures, and
 S-E11 the same engine figures, power apart as said above.
 
+Excerpt of the two runs' output (selected lines, in the order printed)::
+
+   signoff run signoff/lane.toml -j 14 -D build=build --release
+   PASS  slack        36 of 36 items passed, 190 s
+   PASS  power        3 of 3 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 1170 s
+   PASS  rtl          7 of 7 items passed, 1368 s
+   PASS  ir           2 of 2 items passed, 1467 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+   signoff run signoff/engine.toml -j 14 -D build=build --release
+   PASS  rtl          6 of 6 items passed, 888 s
+   PASS  slack        36 of 36 items passed, 889 s
+   PASS  power        4 of 4 items passed, 1181 s
+   PASS  ir           2 of 2 items passed, 1571 s
+   PASS  drc          3 of 3 items passed, 3316 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS engine: 30 passed; not applicable: lock, frozen, antenna, faults
+
 =====================================  ===============  ===============
 Figure                                 Lane (S-L13)     Engine (S-E12)
 =====================================  ===============  ===============
