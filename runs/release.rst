@@ -49,7 +49,10 @@ Figures of 1.1
 Both release runs give SIGNOFF PASS: S-L13 with 29 checks passed (lock, frozen, antenna,
 levels and faults not applicable), S-E12 with 30 (lock, frozen, antenna and faults not
 applicable; ``levels`` found S-L13's report a PASS). S-L12 gave the same lane figures, and
-S-E11 the same engine figures, power apart as said above.
+S-E11 the same engine figures, power apart as said above. The ``lock`` check had nothing
+to compare in the clean checkout, which has no copy of the specification's lock beside
+it; ``signoff lock`` in the working folder, on the final 1.1 documents, gives LOCK PASS
+(none of the 43 locked files missing or changed, every ``tb/pending`` row allowed).
 
 Excerpt of the two runs' output (selected lines, in the order printed)::
 
