@@ -152,6 +152,18 @@ ENGINE_SETTINGS := flow/engine/config.mk flow/common/stages.mk tools/tools.mk
 ENGINE_FLOORPLAN := flow/engine/outline.tcl flow/engine/pins.tcl flow/engine/macros.tcl \
   flow/engine/post_floorplan.tcl flow/engine/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 
+# The ECO's engine of release 1.2 (built at the end of this file), which the hand-off and
+# the checks of the final layout take
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_ENGINE := $(ECO)/engine
+ECO_RESULTS := $(ECO_ENGINE)/results/asap7/engine/base
+ECO_VIEWS := $(ECO_ENGINE)/views
+RELEASE := $(ECO_ENGINE)
+RELEASE_RESULTS := $(ECO_RESULTS)
+RELEASE_VIEWS := $(ECO_VIEWS)
+RELEASE_FLOW = $(call ECO_FLOW,$(ECO_ENGINE),$(1))
+
 # Engine synthesis, with the lanes as cells of their abstract
 $(ENGINE)/synth.sum: $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
     $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
@@ -270,27 +282,27 @@ engine-views: $(ENGINE_VIEWS)/engine.lef
 
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
-  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
-  > $(ENGINE)/flat_$(1)_$(2)$(5).log 2>&1
+  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
+  > $(RELEASE)/flat_$(1)_$(2)$(5).log 2>&1
 
 .PHONY: flat-timing
-flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
+flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds
 	$(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
-	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL" $(ENGINE)/flat_*.log
+	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL" $(RELEASE)/flat_*.log
 
 # Show the lane pin-group check failing on a returns minimum that no spine meets
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	! $(call FLAT_RUN,fast,func,$$(FAST_LIB_FILES),FLAT_QUIET=1 FLAT_BUDGETS=$(CURDIR)/tests/cases/lane_budgets_tight.tcl,_bad)
-	grep -E "^FAIL u_lane[0-3] returns in_min" $(ENGINE)/flat_fast_func_bad.log
+	grep -E "^FAIL u_lane[0-3] returns in_min" $(RELEASE)/flat_fast_func_bad.log
 
 # Clock skew and insertion delay at the lane boundary, one corner a session, from the
 # final files as they stand
 BOUNDARY_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/lane_boundary_clock.tcl FLAT_CORNER=$(1) \
-  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
-  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(ENGINE)/lane_boundary_$(1)$(4).log 2>&1
+  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
+  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(RELEASE)/lane_boundary_$(1)$(4).log 2>&1
 
 .PHONY: lane-boundary lane-boundary-bad
 lane-boundary:
@@ -298,13 +310,13 @@ lane-boundary:
 	  $(call BOUNDARY_RUN,slow,$$(SLOW_LIB_FILES)) || status=1; \
 	  $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; \
 	  $(call BOUNDARY_RUN,fast,$$(FAST_LIB_FILES)) || status=1; \
-	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(ENGINE)/lane_boundary_$(corner).log); \
+	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(RELEASE)/lane_boundary_$(corner).log); \
 	  exit $$status
 
 # Show the check failing with lane 0's clock made late, at the corner that passes without it
 lane-boundary-bad:
 	! $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS),LANE_BOUNDARY_SDC=$(CURDIR)/tests/cases/lane_clock_late.sdc,_bad)
-	grep -E "^FAIL u_lane0 skew" $(ENGINE)/lane_boundary_typical_bad.log
+	grep -E "^FAIL u_lane0 skew" $(RELEASE)/lane_boundary_typical_bad.log
 
 .PHONY: engine-gds
 engine-gds: $(ENGINE)/final/engine.gds
@@ -327,11 +339,11 @@ $(HANDOFF)/lane.odb: $(LANE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.odb: $(ENGINE_RESULTS)/6_final.odb
+$(HANDOFF)/engine.odb: $(RELEASE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.gds: $(ENGINE)/final/engine.gds
+$(HANDOFF)/engine.gds: $(RELEASE)/final/engine.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -339,7 +351,7 @@ $(HANDOFF)/lane.v: $(LANE)/final/lane.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.v: $(ENGINE)/final/engine.v
+$(HANDOFF)/engine.v: $(RELEASE)/final/engine.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -348,7 +360,7 @@ $(HANDOFF)/lane_%.spef: $(LANE)/final/lane.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine_%.spef: $(ENGINE)/final/engine.spef
+$(HANDOFF)/engine_%.spef: $(RELEASE)/final/engine.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -361,20 +373,20 @@ $(HANDOFF)/lane_%.lib: $(LANE_VIEWS)/lane_%.lib
 	@mkdir -p $(dir $@)
 	{ echo "/* Generated by make lane-views (flow/lane/views.tcl) from the routed lane */"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine.lef: $(ENGINE_VIEWS)/engine.lef
+$(HANDOFF)/engine.lef: $(RELEASE_VIEWS)/engine.lef
 	@mkdir -p $(dir $@)
-	{ echo "# Generated by make engine-views (flow/engine/views.tcl) from the routed engine"; sed '1{/generated-by:/d}' $<; } > $@
+	{ echo "# Generated by make eco-views (flow/engine/views.tcl) from the routed engine of the ECO"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine_%.lib: $(ENGINE_VIEWS)/engine_%.lib
+$(HANDOFF)/engine_%.lib: $(RELEASE_VIEWS)/engine_%.lib
 	@mkdir -p $(dir $@)
-	{ echo "/* Generated by make engine-views (flow/engine/views.tcl) from the routed engine */"; sed '1{/generated-by:/d}' $<; } > $@
+	{ echo "/* Generated by make eco-views (flow/engine/views.tcl) from the routed engine of the ECO */"; sed '1{/generated-by:/d}' $<; } > $@
 
 # Sessions on each routed level, redone when their scripts or constraints change
 $(LANE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl constraints/lane.sdc constraints/lane_budgets.tcl \
     constraints/lane_func.sdc constraints/lane_shift.sdc FORCE
 	$(checksum)
 
-$(ENGINE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
+$(RELEASE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
     constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc FORCE
 	$(checksum)
 
@@ -391,12 +403,12 @@ $(LANE)/handoff/arrival.txt: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb \
 	$(call HANDOFF_CORNER,LANE,lane,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
-$(ENGINE)/handoff/arrival.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
+$(RELEASE)/handoff/arrival.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
 	@mkdir -p $(dir $@)
-	$(call HANDOFF_CORNER,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call HANDOFF_CORNER,ENGINE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
-	$(call HANDOFF_CORNER,ENGINE,engine,fast,$$(FAST_LIB_FILES))
+	$(call HANDOFF_CORNER,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call HANDOFF_CORNER,RELEASE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_CORNER,RELEASE,engine,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
 # Constraints of each mode as the timer holds them after the tree, all corners loaded
@@ -410,34 +422,34 @@ $(HANDOFF)/lane_%.sdc: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb $(foreach
 	@mkdir -p $(LANE)/handoff
 	$(call HANDOFF_SDC,LANE,lane,$*,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS))
 
-$(HANDOFF)/engine_%.sdc: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
+$(HANDOFF)/engine_%.sdc: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
 	@mkdir -p $(ENGINE)/handoff
-	$(call HANDOFF_SDC,ENGINE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_SDC,RELEASE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
 
 # Engine pins in the memory controller's order, from the final layout
-$(HANDOFF)/engine_pins.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb
+$(HANDOFF)/engine_pins.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb
 	@mkdir -p $(ENGINE)/handoff
 	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
 	  HANDOFF_PINS=$(CURDIR)/$@) > $(ENGINE)/handoff/pins.log 2>&1
 
 # Budget table of both levels
-$(ENGINE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
+$(RELEASE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
 	$(checksum)
 
-$(HANDOFF)/budgets.txt: $(ENGINE)/handoff/budgets.sum \
+$(HANDOFF)/budgets.txt: $(RELEASE)/handoff/budgets.sum \
     $(HANDOFF)/lane_func.sdc $(HANDOFF)/engine_func.sdc $(HANDOFF)/lane.lef $(HANDOFF)/engine.lef \
-    $(LANE)/handoff/arrival.txt $(ENGINE)/handoff/arrival.txt
+    $(LANE)/handoff/arrival.txt $(RELEASE)/handoff/arrival.txt
 	BUDGET_TABLE=$@ BUDGET_LANE_SDC=$(HANDOFF)/lane_func.sdc BUDGET_LANE_LEF=$(HANDOFF)/lane.lef \
 	  BUDGET_LANE_ARRIVAL=$(LANE)/handoff/arrival.txt BUDGET_ENGINE_SDC=$(HANDOFF)/engine_func.sdc \
-	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(ENGINE)/handoff/arrival.txt \
+	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(RELEASE)/handoff/arrival.txt \
 	  tclsh scripts/handoff_budgets.tcl
 
 # Collect, write the manifest and check the hand-off
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --build $(BUILD) $(HANDOFF_ITEMS)
 
 .PHONY: handoff handoff-bad handoff-update
-handoff: gds engine-views $(HANDOFF_ITEMS)
+handoff: gds eco $(HANDOFF_ITEMS)
 	$(HANDOFF_MANIFEST)
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)
 
@@ -459,14 +471,18 @@ gds: lane-gds lane-views engine-gds
 # SIGNOFF_FLAGS adds options to both runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-engine
-	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift hold-census
+signoff: signoff-lane signoff-engine signoff-eco
+	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-eco check-totals scan-shift hold-census four-state
 
 signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS)
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS)
+signoff-engine: engine-gds signoff-lane
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# The ECO's engine after the base engine, whose final layout is the ECO's start
+signoff-eco: eco signoff-engine $(HANDOFF_ENGINE_VIEWS)
+	signoff run signoff/engine_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Early sign-off: constraints and taps of the placed layouts
 EARLY_DEFS := $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
@@ -495,16 +511,16 @@ equiv-lane: $(LANE_RESULTS)/6_final.odb
 # Hold repair cells by endpoint class and placed cells of both final levels, one corner
 # a session
 CENSUS_RUN = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/hold_census.tcl CENSUS_CORNER=$(3) CENSUS_LIBS='$(4)' \
-  CENSUS_DB=$(CURDIR)/$($(1)_RESULTS)/6_final.odb CENSUS_SPEF=$(CURDIR)/$(BUILD)/$(2)/final/$(2).spef) \
-  > $(BUILD)/$(2)/hold_census_$(3).log 2>&1
+  CENSUS_DB=$(CURDIR)/$($(1)_RESULTS)/6_final.odb CENSUS_SPEF=$(CURDIR)/$($(1))/final/$(2).spef) \
+  > $($(1))/hold_census_$(3).log 2>&1
 
 .PHONY: hold-census
-hold-census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
+hold-census: $(LANE)/final/lane.gds $(RELEASE)/final/engine.gds
 	$(call CENSUS_RUN,LANE,lane,slow,$$(SLOW_LIB_FILES))
 	$(call CENSUS_RUN,LANE,lane,fast,$$(FAST_LIB_FILES))
-	$(call CENSUS_RUN,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call CENSUS_RUN,ENGINE,engine,fast,$$(FAST_LIB_FILES))
-	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,lane engine,$(foreach corner,slow fast,$(BUILD)/$(level)/hold_census_$(corner).log))
+	$(call CENSUS_RUN,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call CENSUS_RUN,RELEASE,engine,fast,$$(FAST_LIB_FILES))
+	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(RELEASE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
 
 # Floorplan and scan targets of both placed levels
 CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
@@ -519,15 +535,20 @@ check-floorplan-lane: $(LANE_RESULTS)/3_place.odb
 check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb check-floorplan-lane
 	CHECK_BLOCK_CHAINS=$(LANE)/chains.txt $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
 
+# The same check on the ECO's final layout, whose chains are the start's
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(ECO_RESULTS)/6_final.odb check-floorplan-lane
+	CHECK_BLOCK_CHAINS=$(LANE)/chains.txt $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
+
 # Show the check failing on settings that break the lane's routing layers
 check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
 	! $(call CHECK_FLOORPLAN,lane,$<,tests/cases/floorplan_bad_lane.mk)
 
 # Layout pictures of the final levels, cells coloured by unit
 .PHONY: pictures
-pictures: $(LANE)/final/lane.def $(ENGINE)/final/engine.def
+pictures: $(LANE)/final/lane.def $(RELEASE)/final/engine.def
 	python3 scripts/unit_picture.py lane $(LANE)/final/lane.def --out runs/lane_units.png
-	python3 scripts/unit_picture.py engine $(ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
+	python3 scripts/unit_picture.py engine $(RELEASE)/final/engine.def --lane-def $(LANE)/final/lane.def \
 	  --lane-lef $(LANE_VIEWS)/lane.lef --out runs/engine_units.png
 
 # Generated test inputs equal what their generator writes now
@@ -545,7 +566,7 @@ bench:
 # SLVT share of each level and the IR-drop sum of both, after both sign-off runs
 .PHONY: check-totals check-totals-bad
 check-totals:
-	python3 scripts/check_totals.py
+	python3 scripts/check_totals.py --engine-netlist $(RELEASE)/final/engine.v --engine-report $(BUILD)/signoff/engine_eco/report.json
 
 # Show the check failing on a netlist with too many SLVT cells
 check-totals-bad:
@@ -553,8 +574,8 @@ check-totals-bad:
 
 # Shift a pattern through every scan chain of both final netlists
 .PHONY: scan-shift scan-shift-bad
-scan-shift: $(LANE)/final/lane.v $(ENGINE)/final/engine.v
-	scripts/scan_shift.sh all
+scan-shift: $(LANE)/final/lane.v $(RELEASE)/final/engine.v
+	ENGINE_NETLIST=$(RELEASE)/final/engine.v scripts/scan_shift.sh all
 
 # Show the shift check failing on a lane netlist with one scan connection cut
 scan-shift-bad: $(LANE)/final/lane.v
@@ -582,3 +603,164 @@ census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
 	  REPAIR_SYNTH=$(CURDIR)/$(ENGINE_RESULTS)/1_2_yosys.v REPAIR_HOLD_LOG=$(CURDIR)/$(ENGINE)/hold_census_slow.log,repair_engine)
 	python3 scripts/power_census.py --build $(BUILD) $(CENSUS_RUNS) > $(CENSUS)/power.log
 	grep -h "^Cells" $(CENSUS)/vt_*.log
+
+# Functional ECO of release 1.2 on release 1.1's routed engine: the patches in eco/ are
+# applied to a copy of the locked sources, the patched RTL is synthesized as the engine
+# is, and the router takes the patched logic into 1.1's final layout
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ENGINE_RTL))
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+  WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
+  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(2)
+ECO_START_CHECK = scripts/check_eco_start.sh
+
+# Patched copy of the locked sources
+$(ECO)/sources.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/*.sh tests/*.f sim/*.sv) designs/engine.json FORCE
+	$(checksum)
+
+$(ECO_SOURCES)/patched: $(ECO)/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model sim tests designs $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/patched
+
+# Synthesis of the patched RTL with the engine's script and settings
+$(ECO)/synth.sum: $(ECO_SOURCES)/patched $(ECO_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
+    $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
+	$(checksum)
+
+$(ECO)/synth/engine.v: $(ECO)/synth.sum
+	$(call ECO_FLOW,$(ECO)/synth,do-synthesis)
+	cp $(ECO)/synth/results/asap7/engine/base/1_2_yosys.v $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/engine.v
+
+# The start must be release 1.1's final engine, byte for byte
+.PHONY: eco-start eco-start-bad
+eco-start: $(ENGINE)/final/engine.def
+	$(ECO_START_CHECK) $< eco/start.sha256
+
+# Show the start check failing on a final DEF with one component moved by a site
+eco-start-bad: $(ENGINE)/final/engine.def
+	mkdir -p $(ECO)
+	perl -pe 'if (!$$moved && s/ PLACED \( (\d+) / " PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' $< > $(ECO)/start_bad.def
+	! $(ECO_START_CHECK) $(ECO)/start_bad.def eco/start.sha256
+
+# Scan flops and chains of the start, and the patched netlist with them
+$(ECO)/scan_map.txt: $(ENGINE_RESULTS)/6_final.odb flow/eco/scan_map.tcl
+	$(ECO_START_CHECK) $(ENGINE)/final/engine.def eco/start.sha256
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/scan_map.tcl ECO_START_DB=$(CURDIR)/$< \
+	  ECO_SCAN_MAP=$(CURDIR)/$@) > $(ECO)/scan_map.log 2>&1
+
+$(ECO)/target.sum: $(ECO)/synth/engine.v $(ECO)/scan_map.txt flow/eco/target.tcl FORCE
+	$(checksum)
+
+$(ECO)/target.odb: $(ECO)/target.sum
+	$(call ECO_FLOW,$(ECO)/synth,do-script SCRIPT=$(CURDIR)/flow/eco/target.tcl ECO_SYNTH_NETLIST=$(CURDIR)/$(ECO)/synth/engine.v \
+	  ECO_SCAN_MAP=$(CURDIR)/$(ECO)/scan_map.txt ECO_TARGET_DB=$(CURDIR)/$@) > $(ECO)/target.log 2>&1
+
+# The ECO on the routed start, then a hold round of its own paths at each corner, timed on
+# wires extracted as sign-off extracts them, and fill cells
+ECO_HOLD_ROUND = $(call ECO_FLOW,$(ECO_ENGINE),do-def DEF_STAGE=$(1)) \
+    > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco_def_$(1).log 2>&1 && \
+  $(call ECO_FLOW,$(ECO_ENGINE),do-extract EXTRACT_DEF=$(CURDIR)/$(ECO_RESULTS)/$(1).def EXTRACT_SPEF=$(CURDIR)/$(ECO_RESULTS)/$(1).spef) \
+    > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco_extract_$(1).log 2>&1 && \
+  $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/hold.tcl CORNERS=$(2) ECO_HOLD_STAGE=$(1) ECO_HOLD_OUT=$(3) \
+    ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco_hold_$(1).log 2>&1
+
+$(ECO)/route.sum: $(ECO)/target.sum $(ENGINE)/final/engine.def flow/eco/eco.tcl tools/eco_netlist.tcl \
+    flow/eco/hold.tcl flow/common/write_def.tcl flow/common/extract.tcl flow/common/hold_repair.tcl $(ENGINE_SETTINGS) FORCE
+	$(checksum)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO)/route.sum $(ECO)/target.odb
+	$(ECO_START_CHECK) $(ENGINE)/final/engine.def eco/start.sha256
+	rm -rf $(ECO_RESULTS) $(ECO_ENGINE)/logs $(ECO_ENGINE)/reports
+	mkdir -p $(ECO_RESULTS) $(ECO_ENGINE)/logs/asap7/engine/base
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_START_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
+	  ECO_TARGET_DB=$(CURDIR)/$(ECO)/target.odb ECO_NETLIST_TCL=$(CURDIR)/tools/eco_netlist.tcl \
+	  ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco.log 2>&1
+	$(call ECO_HOLD_ROUND,5_2_route_eco,slow,5_2_route_eco_slow)
+	$(call ECO_HOLD_ROUND,5_2_route_eco_slow,fast,5_2_route)
+	$(call ECO_FLOW,$(ECO_ENGINE),do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
+	$(call ECO_FLOW,$(ECO_ENGINE),do-finish)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(LANE)/final/lane.gds
+	$(call ECO_FLOW,$(ECO_ENGINE),do-gds)
+
+$(ECO_ENGINE)/final/engine.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_ENGINE)/final/engine.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_ENGINE)/final/engine.v
+	$(call ECO_FLOW,$(ECO_ENGINE),do-extract EXTRACT_DEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.def EXTRACT_SPEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.spef)
+	cp $< $@
+
+$(ECO_ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.v $(ECO_ENGINE)/final/engine.spef: $(ECO_ENGINE)/final/engine.gds ;
+
+# Views of the ECO's engine, made as the engine's are
+ECO_VIEW = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/engine/views.tcl VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
+  VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(ECO_VIEWS)/engine_views.sdc VIEWS_DIR=$(CURDIR)/$(ECO_VIEWS)) \
+  > $(ECO_VIEWS)/views_$(1).log 2>&1
+
+$(ECO_VIEWS)/engine_views.sdc: constraints/engine_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEWS)/engine.lef: $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/engine_views.sdc flow/engine/views.tcl \
+    $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_typical.lib $(LANE_VIEWS)/lane_fast.lib
+	rm -f $@
+	$(call ECO_VIEW,fast,$$(FAST_LIB_FILES))
+	$(call ECO_VIEW,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call ECO_VIEW,slow,$$(SLOW_LIB_FILES))
+
+$(ECO_VIEWS)/engine_slow.lib $(ECO_VIEWS)/engine_fast.lib $(ECO_VIEWS)/engine_typical.lib: $(ECO_VIEWS)/engine.lef ;
+
+.PHONY: eco eco-views
+eco: $(ECO_ENGINE)/final/engine.gds eco-views
+eco-views: $(ECO_VIEWS)/engine.lef
+
+# The patched bench in the simulator, and the status register's unit test, each run in the
+# patched copy, whose tests/cases the patched bench reads
+.PHONY: eco-bench status-unit status-unit-bad
+eco-bench: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && BENCH_BUILD=$(CURDIR)/$(ECO)/bench tests/run_bench.sh
+
+status-unit: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit tests/run_status_unit.sh
+
+# Show the unit test failing on a status register whose clear wins over a set
+status-unit-bad: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad
+
+# Pictures of the ECO's cells and rerouted nets on the engine, whole and in detail
+.PHONY: eco-picture
+eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def
+	python3 scripts/unit_picture.py engine $(ECO_ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
+	  --lane-lef $(LANE_VIEWS)/lane.lef --eco $(ECO_ENGINE)/eco_cells.txt --start-def $(ENGINE)/final/engine.def \
+	  --width 1030 --out runs/engine_eco.png --zoom-out runs/engine_eco_zoom.png
+
+# Four-state check of the patched engine: the RTL files that the patches change stand in for
+# the locked ones
+ECO_CHANGED_RTL = $(shell sed -n 's#^+++ b/\(rtl/[^ \t]*\).*#\1#p' $(ECO_PATCHES) | sort -u)
+
+.PHONY: four-state
+four-state: $(ECO_SOURCES)/patched
+	tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL))
+
+# Timing through the ECO's cells at the slow corner, on the start and on the ECO's layout,
+# each with its own extracted wires
+ECO_REPORT = $(call $(1),do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow ECO_REPORT_DB=$(CURDIR)/$(2) \
+  ECO_REPORT_SPEF=$(CURDIR)/$(3) ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO)/report_$(4).log 2>&1
+
+.PHONY: eco-report
+eco-report: $(ECO_ENGINE)/final/engine.gds
+	$(call ECO_REPORT,ENGINE_FLOW,$(ENGINE_RESULTS)/6_final.odb,$(ENGINE)/final/engine.spef,start)
+	$(call ECO_REPORT,RELEASE_FLOW,$(ECO_RESULTS)/6_final.odb,$(ECO_ENGINE)/final/engine.spef,eco)
+	grep -h -A3 -E "^ECO report|^Design:|^Through" $(ECO)/report_start.log $(ECO)/report_eco.log
