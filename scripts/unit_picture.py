@@ -2,6 +2,7 @@
 # Layout pictures coloured by unit
 
 import argparse
+import itertools
 import os
 import re
 import struct
@@ -48,8 +49,21 @@ MEMORY_COLOUR = (70, 80, 120)
 PIN_EDGE_COLOUR = (170, 185, 230)
 LANE_FILL = (246, 243, 236)
 
+# ECO pictures
+ECO_KINDS = ["added", "rewired", "resized", "removed"]
+ECO_COLOURS = {"added": (225, 20, 50), "rewired": (0, 80, 230), "resized": (150, 50, 200),
+               "removed": (255, 140, 0)}
+ECO_NET_COLOUR = (0, 170, 100)
+ECO_MARGIN = 20
+DIM_COLOUR = (212, 212, 212)
+DIM_EDGE_COLOUR = (180, 180, 180)
+DIM_TAP_COLOUR = (236, 236, 236)
+FRAME_COLOUR = (40, 40, 40)
+
 COMPONENT = re.compile(r"\s*- (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+ROUTING_WORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ROUTING = re.compile(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) ")
 
 # 5 x 7 font, one hex byte a row, bit 4 on the left
 FONT = {
@@ -93,9 +107,10 @@ def read_lefs(paths):
     return sizes, outputs
 
 
-def read_def(path, with_nets):
-    die, components, nets = None, [], []
-    section, pending = None, None
+def read_def(path, with_nets, routed=frozenset()):
+    # The routing is kept only for the nets named in routed
+    die, components, nets, wires = None, [], [], {}
+    section, pending, route = None, None, None
 
     def close_net():
         text = " ".join(pending)
@@ -111,8 +126,10 @@ def read_def(path, with_nets):
             elif line.startswith("COMPONENTS "):
                 section = "components"
             elif line.startswith("NETS "):
-                section = "nets" if with_nets else None
+                section = "nets" if with_nets or routed else None
             elif line.startswith("END "):
+                if section == "components" and not (with_nets or routed):
+                    break
                 section = None
             elif section == "components":
                 match = COMPONENT.match(line)
@@ -126,17 +143,118 @@ def read_def(path, with_nets):
                 if text.startswith("- "):
                     if pending:
                         close_net()
-                    pending = [text]
+                    pending = [text] if with_nets else None
+                    name = text.split()[1].replace("\\", "")
+                    route = [] if name in routed else None
                 elif pending and text.startswith("("):
                     pending.append(text)
                 elif pending:
                     close_net()
                     pending = None
+
+                if route is not None:
+                    route.append(text)
+                    if text.endswith(";"):
+                        wires[name] = read_wires(" ".join(route))
+                        route = None
     if pending:
         close_net()
     if die is None or not components:
         fail(f"no outline or no components in {path}")
-    return die, components, nets
+    return die, components, nets, wires
+
+
+def read_wires(statement):
+    # Segments of a net's routing in microns. A * repeats the previous point's coordinate,
+    # and a VIRTUAL point is reached without a wire.
+    start = ROUTING.search(statement)
+    if not start:
+        return []
+    segments = []
+    point, joined, virtual, rect = None, False, False, False
+    tokens = iter(statement[start.start():].replace(";", " ").split())
+    for token in tokens:
+        if token == "(":
+            values = list(itertools.takewhile(lambda value: value != ")", tokens))
+            if rect:
+                rect = False
+                continue
+            x = point[0] if values[0] == "*" else int(values[0]) / 1000
+            y = point[1] if values[1] == "*" else int(values[1]) / 1000
+            if joined and not virtual:
+                segments.append((point[0], point[1], x, y))
+            point, joined, virtual = (x, y), True, False
+        elif token == "NEW":
+            joined = False
+        elif token == "+":
+            if next(tokens, None) not in ROUTING_WORDS:
+                break
+            joined = False
+        elif token == "RECT":
+            rect = True
+        elif token == "VIRTUAL":
+            virtual = True
+    return segments
+
+
+def tcl_words(line):
+    # Braces keep a word as written; elsewhere a backslash takes the next character as it is
+    words, index, end = [], 0, len(line)
+    while True:
+        while index < end and line[index].isspace():
+            index += 1
+        if index == end:
+            return words
+
+        if line[index] == "{":
+            depth, start = 1, index + 1
+            index += 1
+            while depth:
+                if index == end:
+                    fail(f"unclosed brace in {line.strip()}")
+                if line[index] == "\\":
+                    index += 1
+                elif line[index] == "{":
+                    depth += 1
+                elif line[index] == "}":
+                    depth -= 1
+                index += 1
+            words.append(line[start:index - 1])
+            continue
+
+        quoted = line[index] == '"'
+        index += quoted
+        word = []
+        while index < end:
+            char = line[index]
+            if quoted and char == '"':
+                index += 1
+                break
+            if not quoted and char.isspace():
+                break
+            if char == "\\" and index + 1 < end:
+                index += 1
+                char = line[index]
+            word.append(char)
+            index += 1
+        words.append("".join(word))
+
+
+def read_eco(path):
+    cells, nets = {kind: [] for kind in ECO_KINDS}, []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = tcl_words(line)
+            if not words or words[0].startswith("#"):
+                continue
+            names = [word.replace("\\", "") for word in words[1:]]
+            if words[0] == "net" and len(names) == 1:
+                nets.append(names[0])
+            elif words[0] in cells and len(names) == 2:
+                cells[words[0]].append(tuple(names))
+            else:
+                fail(f"{path} line {number} is not an ECO entry: {line.strip()}")
+    return cells, nets
 
 
 def classify(components, units):
@@ -219,13 +337,36 @@ class Canvas:
         height = int((die[3] - die[1]) * self.scale) + 2 * self.margin
         self.image = np.full((height * supersample, (width + panel + 2 * self.margin) * supersample,
                               3), 255, np.uint8)
+        self.bounds = self.rows_and_columns(*die)
 
-    def box(self, x0, y0, x1, y1, colour):
+    def rows_and_columns(self, x0, y0, x1, y1):
         s, m = self.scale * self.supersample, self.margin * self.supersample
         top = self.image.shape[0] - m
         left, right = round(m + (x0 - self.die[0]) * s), round(m + (x1 - self.die[0]) * s)
         low, high = round(top - (y1 - self.die[1]) * s), round(top - (y0 - self.die[1]) * s)
-        self.image[low:max(high, low + 1), left:max(right, left + 1)] = colour
+        return left, low, right, high
+
+    def box(self, x0, y0, x1, y1, colour):
+        left, low, right, high = self.rows_and_columns(x0, y0, x1, y1)
+        right, high = max(right, left + 1), max(high, low + 1)
+
+        # Clip to the outline, since a detail picture shows part of the layout
+        left, low = max(left, self.bounds[0]), max(low, self.bounds[1])
+        right, high = min(right, self.bounds[2]), min(high, self.bounds[3])
+        if left < right and low < high:
+            self.image[low:high, left:right] = colour
+
+    def line(self, x0, y0, x1, y1, colour, thickness=1.0):
+        half = thickness / 2 / self.scale
+        if x0 == x1 or y0 == y1:
+            self.box(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half,
+                     max(y0, y1) + half, colour)
+            return
+        steps = int(max(abs(x1 - x0), abs(y1 - y0)) * self.scale * self.supersample) + 1
+        for step in range(steps + 1):
+            x = x0 + (x1 - x0) * step / steps
+            y = y0 + (y1 - y0) * step / steps
+            self.box(x - half, y - half, x + half, y + half, colour)
 
     def outline(self, x0, y0, x1, y1, colour, thickness=0.5):
         t = thickness / self.scale
@@ -261,15 +402,19 @@ def text(image, x, y, string, scale=2, colour=(0, 0, 0), backing=None):
                     image[top:top + scale, left:left + scale] = colour
 
 
-def legend(canvas, title, entries):
+def legend(canvas, title, entries, notes=()):
+    # An entry of three items, the last true, is drawn as an outlined marker
     image = canvas.image
     x = canvas.legend_x
     y = canvas.margin
     text(image, x, y, title, 3)
     y += 40
-    for label, colour in entries:
+    for label, colour, *outlined in entries:
         image[y:y + 20, x:x + 28] = (0, 0, 0)
         image[y + 1:y + 19, x + 1:x + 27] = colour
+        if any(outlined):
+            image[y + 5:y + 15, x + 5:x + 23] = (0, 0, 0)
+            image[y + 6:y + 14, x + 6:x + 22] = (255, 255, 255)
         text(image, x + 40, y + 3, label)
         y += 30
 
@@ -278,6 +423,11 @@ def legend(canvas, title, entries):
     length = int(20 * canvas.scale)
     image[y:y + 6, x:x + length] = (0, 0, 0)
     text(image, x + length + 10, y - 4, "20 um")
+
+    y += 30
+    for note in notes:
+        text(image, x, y, note)
+        y += 24
 
 
 def write_png(path, image, source):
@@ -349,7 +499,7 @@ def draw_cells(canvas, components, colours, sizes, place=lambda box: box):
 
 
 def draw_lane(args, sizes, outputs):
-    die, components, nets = read_def(args.def_file, True)
+    die, components, nets, _ = read_def(args.def_file, True)
     print(f"Read {len(components):,} components and {len(nets):,} nets of the lane")
     kinds = classify(components, LANE_UNITS)
     macros = {name: macro for name, macro, *_ in components}
@@ -378,9 +528,9 @@ def draw_lane(args, sizes, outputs):
 
 
 def draw_engine(args, sizes, outputs):
-    die, components, nets = read_def(args.def_file, True)
+    die, components, nets, _ = read_def(args.def_file, True)
     print(f"Read {len(components):,} components and {len(nets):,} nets of the engine")
-    lane_die, lane_components, _ = read_def(args.lane_def, False)
+    lane_die, lane_components, _, _ = read_def(args.lane_def, False)
     print(f"Read {len(lane_components):,} components of the lane")
     lane_size = (round(lane_die[2] - lane_die[0], 3), round(lane_die[3] - lane_die[1], 3))
     if lane_size != sizes["lane"]:
@@ -430,6 +580,161 @@ def draw_engine(args, sizes, outputs):
     write_png(args.out, canvas.image, f"{args.def_file} and {args.lane_def}")
 
 
+def mark(canvas, box, colour, least, outlined=False):
+    # A cell no smaller than least pixels, edged in black, or a ring around its place
+    x0, y0, x1, y1 = box
+    half, pixel = least / 2 / canvas.scale, 1 / canvas.scale
+    middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+    x0, x1 = min(x0, middle_x - half), max(x1, middle_x + half)
+    y0, y1 = min(y0, middle_y - half), max(y1, middle_y + half)
+    if outlined:
+        canvas.outline(x0 - 4 * pixel, y0 - 4 * pixel, x1 + 4 * pixel, y1 + 4 * pixel, (0, 0, 0), 5)
+        canvas.outline(x0 - 3 * pixel, y0 - 3 * pixel, x1 + 3 * pixel, y1 + 3 * pixel, colour, 3)
+    else:
+        canvas.box(x0 - pixel, y0 - pixel, x1 + pixel, y1 + pixel, (0, 0, 0))
+        canvas.box(x0, y0, x1, y1, colour)
+
+
+def draw_eco(canvas, layout, sizes, detail, frame=None):
+    components, lanes, found, segments = layout
+    x_low, y_low, x_high, y_high = canvas.die
+    pixel = 1 / canvas.scale
+
+    # Dimmed cells
+    for name, macro, x, y, orient in components:
+        x0, y0, x1, y1 = cell_box(macro, x, y, orient, sizes)
+        if x1 < x_low or x0 > x_high or y1 < y_low or y0 > y_high:
+            continue
+        colour = DIM_TAP_COLOUR if macro.startswith("TAPCELL") else DIM_COLOUR
+        if detail:
+            canvas.box(x0, y0, x1, y1, DIM_EDGE_COLOUR)
+            canvas.box(x0 + pixel, y0 + pixel, x1, y1, colour)
+        else:
+            canvas.box(x0, y0, x1, y1, colour)
+
+    # Lane outlines
+    lane_width, lane_height = sizes["lane"]
+    for name, _, x, y, _ in lanes:
+        canvas.box(x, y, x + lane_width, y + lane_height, LANE_FILL)
+        canvas.outline(x, y, x + lane_width, y + lane_height, (0, 0, 0), 0.6)
+
+    # Wires, then cells, then removed places
+    for segment in segments:
+        canvas.line(*segment, ECO_NET_COLOUR, 1 if detail else 1.5)
+    least = 3 if detail else 7
+    for kind in ("rewired", "resized", "added"):
+        for _, box in found[kind]:
+            mark(canvas, box, ECO_COLOURS[kind], least)
+    for _, box in found["removed"]:
+        mark(canvas, box, ECO_COLOURS["removed"], 2 * least, True)
+
+    if frame:
+        canvas.outline(*frame, FRAME_COLOUR, 1.5)
+    canvas.outline(*canvas.die, (0, 0, 0))
+    canvas.finish()
+
+    # Name the lanes where enough of them is shown
+    for name, _, x, y, orient in lanes:
+        label = f"{name} {'MY' if orient == 'FN' else 'R0'}"
+        scale = 2 if detail else 3
+        left, top = canvas.pixel(max(x, x_low), min(y + lane_height, y_high))
+        right, bottom = canvas.pixel(min(x + lane_width, x_high), max(y, y_low))
+        if right - left < 6 * scale * len(label) + 20 or bottom - top < 40:
+            continue
+        text(canvas.image, (left + right) // 2 - 3 * scale * len(label), (top + bottom) // 2 - 10,
+             label, scale, (0, 0, 0), (255, 255, 255))
+
+    if detail:
+        for name, box in found["removed"]:
+            left, top = canvas.pixel(box[2], box[3])
+            text(canvas.image, left + 12, top - 2, name, 2, (0, 0, 0), (255, 255, 255))
+
+
+def draw_engine_eco(args, sizes):
+    cells, net_names = read_eco(args.eco)
+    print(f"Read {sum(map(len, cells.values()))} cells and {len(net_names)} nets from {args.eco}")
+    die, components, _, wires = read_def(args.def_file, False, frozenset(net_names))
+    print(f"Read {len(components):,} components and the routing of {len(wires)} nets of the engine")
+    for name in net_names:
+        if name not in wires:
+            print(f"  net {name} has no routing in {args.def_file}")
+    places = {name: (macro, x, y, orient) for name, macro, x, y, orient in components}
+
+    start_places = {}
+    if cells["removed"]:
+        if not args.start_def:
+            fail("removed cells need --start-def for their places")
+        _, start_components, _, _ = read_def(args.start_def, False)
+        print(f"Read {len(start_components):,} components of the start layout")
+        start_places = {name: (macro, x, y, orient)
+                        for name, macro, x, y, orient in start_components}
+
+    # Place the listed cells
+    found = {kind: [] for kind in ECO_KINDS}
+    for kind, entries in cells.items():
+        source, layout = ((start_places, args.start_def) if kind == "removed"
+                          else (places, args.def_file))
+        for name, macro in entries:
+            if name not in source:
+                fail(f"{kind} cell {name} is not in {layout}")
+            placed, x, y, orient = source[name]
+            if placed != macro:
+                print(f"  {kind} cell {name} is listed as {macro}, placed as {placed}")
+            if kind == "removed" and name in places:
+                print(f"  removed cell {name} is still in {args.def_file}")
+            found[kind].append((name, cell_box(placed, x, y, orient, sizes)))
+    boxes = [box for entries in found.values() for _, box in entries]
+    if not boxes:
+        fail(f"no cells in {args.eco}")
+    bounds = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+              max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+    # Summary
+    print("ECO summary")
+    for kind in ECO_KINDS:
+        print(f"  {kind} cells {len(found[kind])}")
+    print(f"  listed nets {len(net_names)}, routed {len(wires)}")
+    print(f"  cells within x {bounds[0]:.3f} to {bounds[2]:.3f} um, y {bounds[1]:.3f} to "
+          f"{bounds[3]:.3f} um ({bounds[2] - bounds[0]:.3f} x {bounds[3] - bounds[1]:.3f} um)")
+
+    lanes = [c for c in components if c[1] == "lane"]
+    highlighted = {name for entries in found.values() for name, _ in entries}
+    components = [c for c in components if c[1] != "lane"
+                  and not c[1].startswith(("FILLER", "DECAP")) and c[0] not in highlighted]
+    segments = [segment for name in net_names for segment in wires.get(name, ())]
+    layout = components, lanes, found, segments
+    area = (max(die[0], bounds[0] - ECO_MARGIN), max(die[1], bounds[1] - ECO_MARGIN),
+            min(die[2], bounds[2] + ECO_MARGIN), min(die[3], bounds[3] + ECO_MARGIN))
+
+    entries = [(f"added cells {len(found['added'])}", ECO_COLOURS["added"]),
+               (f"rewired start cells {len(found['rewired'])}", ECO_COLOURS["rewired"])]
+    if found["resized"]:
+        entries.append((f"resized start cells {len(found['resized'])}", ECO_COLOURS["resized"]))
+    entries.append((f"removed cell places {len(found['removed'])}", ECO_COLOURS["removed"], True))
+    entries.append((f"wires of listed nets {len(wires)}", ECO_NET_COLOUR))
+    taps = sum(1 for c in components if c[1].startswith("TAPCELL"))
+    entries.append((f"other cells {len(components) - taps:,}", DIM_COLOUR))
+    entries.append(("tap cells", DIM_TAP_COLOUR))
+    entries.append(("lanes", LANE_FILL))
+    inputs = f"{args.def_file}, {args.start_def} and {args.eco}"
+
+    # Whole engine
+    canvas = Canvas(die, args.width, 520)
+    draw_eco(canvas, layout, sizes, False, area if args.zoom_out else None)
+    frame = [("detail picture area", FRAME_COLOUR, True)] if args.zoom_out else []
+    width, height = die[2] - die[0], die[3] - die[1]
+    legend(canvas, f"engine eco {width:.1f} x {height:.1f} um", entries + frame)
+    write_png(args.out, canvas.image, inputs)
+
+    # ECO cells and 20 um around them
+    if args.zoom_out:
+        canvas = Canvas(area, round((area[2] - area[0]) * args.zoom_scale), 520)
+        draw_eco(canvas, layout, sizes, True)
+        notes = [f"x {area[0]:.1f} to {area[2]:.1f} um", f"y {area[1]:.1f} to {area[3]:.1f} um"]
+        legend(canvas, "engine eco detail", entries, notes)
+        write_png(args.zoom_out, canvas.image, inputs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a level's layout coloured by unit.")
     parser.add_argument("level", choices=["lane", "engine"])
@@ -438,17 +743,29 @@ def main():
     parser.add_argument("--lane-lef", help="the lane's abstract, for the engine")
     parser.add_argument("--width", type=int, default=1400, help="outline width in pixels")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco", help="an ECO's list of cells and nets, drawn on the dimmed engine")
+    parser.add_argument("--start-def", help="the engine's DEF before the ECO, for removed cells")
+    parser.add_argument("--zoom-out", help="a second picture of the ECO's cells and 20 um around")
+    parser.add_argument("--zoom-scale", type=float, default=16,
+                        help="pixels a micron in the second picture")
     args = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME must point to the flow with the ASAP7 platform")
+    if args.level == "lane" and args.eco:
+        fail("--eco is drawn for the engine only")
+    if args.zoom_out and not args.eco:
+        fail("--zoom-out needs --eco")
     lefs = [os.path.join(LEF_DIR, name) for name in KIT_LEFS]
     if args.level == "engine":
-        if not (args.lane_def and args.lane_lef):
+        if not (args.lane_lef and (args.lane_def or args.eco)):
             fail("the engine needs --lane-def and --lane-lef")
         lefs.append(args.lane_lef)
     sizes, outputs = read_lefs(lefs)
-    (draw_lane if args.level == "lane" else draw_engine)(args, sizes, outputs)
+    if args.eco:
+        draw_engine_eco(args, sizes)
+    else:
+        (draw_lane if args.level == "lane" else draw_engine)(args, sizes, outputs)
 
 
 if __name__ == "__main__":
