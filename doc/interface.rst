@@ -183,7 +183,7 @@ of them are in the core domain. Bits that a register does not list read 0 and ig
 ==============  ====================  ======  ============  ============================================================
 Offset          Name                  Access  Reset         Description
 ==============  ====================  ======  ============  ============================================================
-0x000           ID                    RO      0x52524501    Block identifier and version.
+0x000           ID                    RO      0x52524502    Block identifier and version (0x52524501 in release 1.1).
 0x004           QUEUE_DEPTH           RO      QUEUE_DEPTH   Survivors per query, the value of the ``QUEUE_DEPTH`` parameter (16 to 40).
 0x008           BATCH_LENGTH          RW      32            [7:0] candidates per batch. 0 turns the threshold update off.
 0x00C           MARGIN                RW      0x00000000    FP32 margin added to a query's working threshold at intake.
@@ -192,7 +192,7 @@ Offset          Name                  Access  Reset         Description
 0x018           STATUS                RW1C    0             Sticky flags, below. Writing 1 to a bit clears it.
 0x040 + 4s      THRESHOLD[s]          RW      0x7F800000    Programmed threshold of slot s, s = 0 to 11 (FP32).
 0x080           COUNT_CANDIDATES      RO      0             Candidates with a valid tag taken at the port.
-0x084           COUNT_REJECTED        RO      0             Candidates rejected at intake, without a read.
+0x084           COUNT_REJECTED        RO      0             Candidates rejected at intake, without a read, NaN distances included.
 0x088           COUNT_REFINED         RO      0             Records finished by the lanes, survived or dropped.
 0x08C           COUNT_DROPPED         RO      0             Records dropped in the lanes against the working threshold.
 0x090           COUNT_SURVIVORS       RO      0             Words sent on the survivor port, empty-query words included.
@@ -205,6 +205,7 @@ Bits     STATUS field      Set when
 [0]      cand_tag          A candidate with tag 12 to 15 was dropped.
 [1]      query_switch      A candidate with another tag ended the open query without ``cand_last``.
 [2]      load_invalid      A query load with slot 12 or above, beat 5 or above, or table 5 or above was dropped.
+[3]      cand_nan          A candidate with tag 0 to 11 and a NaN coarse distance was rejected (release 1.2; reads 0 in 1.1).
 [7:4]    digit error       Lane 0 to 3 decoded a digit byte above 242 in the summed range.
 [11:8]   return tag error  Return bus 0 to 3 delivered a beat with a tag that was not expected.
 =======  ================  ==============================================================
@@ -265,6 +266,8 @@ A candidate when two lanes have a free metadata slot  Round robin over the lanes
 A candidate that would open a third live query        Held at the intake. ``cand_ready`` falls, and at most two
                                                       candidates wait in the port buffer, until the oldest query has
                                                       been handed off.
+A NaN candidate while read requests are held back     Taken and rejected in its cycle, as every rejected candidate is,
+(``rd_req_ready`` low)                                because it needs no place in the read request stage.
 Read and write of one metadata RAM entry in one       Cannot happen. A slot is written at request issue and is written
 cycle                                                 again only after its record has been read and the slot freed.
                                                       If it did happen, the read would return the old data.

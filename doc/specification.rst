@@ -19,8 +19,11 @@ which holds the spine and four instances of the hardened partition ``lane``
 (``u_lane0`` to ``u_lane3``). The ports and registers are given in the interface
 specification (doc/interface.rst).
 
-The RTL is frozen at commit 2e287b1. A later RTL change needs a reason from a report, a
-review or a failing test, and the run record that follows it gives that reason.
+This specification describes release 1.2. Release 1.2 is release 1.1 with one functional
+change, the rejection of NaN coarse distances at intake, made as an ECO on release 1.1's
+routed engine (see "Release 1.2 change" below). Where 1.2 differs, the text says what 1.1
+did. The RTL of release 1.1 is frozen, and a later change is a patch in ``eco/`` with a
+reason from a report, a review or a change request, which its run record gives.
 
 Data flow
 =========
@@ -154,8 +157,12 @@ so -0 sorts below +0, negative values below positive ones, and a NaN with sign 0
 +infinity. A NaN with sign 1 sorts below -infinity.
 
 * A record is dropped in its lane when ord(r) > ord(working threshold of its query).
-* A candidate is rejected at intake when ord(c) > ord(threshold + margin), where the sum is
-  formed by the FP32 rules above from the query's working threshold and MARGIN.
+* A candidate is rejected at intake when its coarse distance c is a NaN (exponent all ones,
+  fraction not zero, either sign), or when ord(c) > ord(threshold + margin), where the sum
+  is formed by the FP32 rules above from the query's working threshold and MARGIN. The sum
+  may itself be a NaN, and the order then applies to it as to any value. Release 1.1 used
+  the order alone, so a NaN with sign 1 (such as the host's default NaN ``0xFFC00000``)
+  passed intake and cost a read.
 
 Survivor order
 --------------
@@ -176,8 +183,14 @@ A query is opened by its first candidate and ends in order with the candidate st
 end a query by setting ``cand_last`` on its last candidate. A candidate whose tag differs
 from the open query's also ends the open query (before that candidate), sets
 STATUS.query_switch and opens a new query with its own tag. A candidate with tag 12 to 15
-is dropped. It gets no read and is not counted in COUNT_CANDIDATES or in the batch, its
-``cand_last`` is ignored, and it sets STATUS.cand_tag.
+is dropped, whatever its distance. It gets no read and is not counted in COUNT_CANDIDATES
+or in the batch, its ``cand_last`` is ignored, and it sets STATUS.cand_tag only.
+
+A candidate with a valid tag and a NaN distance is a rejected candidate like any other. It
+opens a query, ends the open query when its tag differs, ends its own query with
+``cand_last``, is held when it would open a third query, and counts in COUNT_CANDIDATES,
+COUNT_REJECTED and the batch. It also sets STATUS.cand_nan in the cycle in which it is
+taken.
 
 At most two queries are live, the open one and the finishing one (ended, with reads still
 out or survivors not yet handed off). Each live query has a context, which holds a one-bit
@@ -210,9 +223,10 @@ survivors of query q and its last entry is occupied, q's working threshold becom
 entry's distance. BATCH_LENGTH = 0 turns the update off. Because the queue fills as
 returns arrive, which candidates are rejected depends on the memory's timing. A working
 threshold never falls below the distance of the query's final last survivor, so every
-rejection can be checked once the query is out. It requires ord(c) > ord(T + MARGIN), where T is the
-distance of the query's last word if it sent QUEUE_DEPTH survivors, and THRESHOLD[s]
-otherwise. A testbench takes the rejected candidates from the read requests that it sees.
+rejection can be checked once the query is out. It requires c to be a NaN or
+ord(c) > ord(T + MARGIN), where T is the distance of the query's last word if it sent
+QUEUE_DEPTH survivors, and THRESHOLD[s] otherwise. A NaN candidate never gets a read. A
+testbench takes the rejected candidates from the read requests that it sees.
 
 Reads and refinement
 --------------------
