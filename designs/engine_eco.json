@@ -72,18 +72,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=query_changes",
-      "+test=slot_reuse",
-      "+test=loads",
-      "+test=resets",
-      "+test=backpressure",
-      "+test=ties",
-      "+test=ahb",
-      "+test=thresholds",
-      "+test=full_lanes",
-      "+test=queue_order",
-      "+test=ahb_core_resets"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=query_changes +cases=build/eco/src/tests/cases",
+      "+test=slot_reuse +cases=build/eco/src/tests/cases",
+      "+test=loads +cases=build/eco/src/tests/cases",
+      "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=backpressure +cases=build/eco/src/tests/cases",
+      "+test=ties +cases=build/eco/src/tests/cases",
+      "+test=ahb +cases=build/eco/src/tests/cases",
+      "+test=thresholds +cases=build/eco/src/tests/cases",
+      "+test=full_lanes +cases=build/eco/src/tests/cases",
+      "+test=queue_order +cases=build/eco/src/tests/cases",
+      "+test=ahb_core_resets +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
