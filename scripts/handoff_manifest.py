@@ -11,6 +11,11 @@ import sys
 LEVELS = ("lane", "engine")
 CORNERS = ("slow", "typical", "fast")
 
+# Build folder and sign-off configuration of each level; the engine is the ECO's since
+# release 1.2
+FOLDERS = {"lane": "lane", "engine": os.path.join("eco", "engine")}
+RUNS = {"lane": "lane", "engine": "engine_eco"}
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -33,10 +38,11 @@ def source_of(name, build):
     level = level_of(name)
     if level is None:
         return None
-    views = os.path.join(build, level, "views")
-    final = os.path.join(build, level, "final")
+    folder = os.path.join(build, FOLDERS[level])
+    views = os.path.join(folder, "views")
+    final = os.path.join(folder, "final")
     if suffix == ".odb":
-        return os.path.join(build, level, "results", "asap7", level, "base", "6_final.odb")
+        return os.path.join(folder, "results", "asap7", level, "base", "6_final.odb")
     if suffix in (".gds", ".v"):
         return os.path.join(final, level + suffix)
     if suffix == ".spef":
@@ -57,14 +63,14 @@ def load_runs(build):
     """Each level's whole sign-off run: its verdict, the inputs it read and the layout it judged."""
     runs = {}
     for level in LEVELS:
-        path = os.path.join(build, "signoff", level, "report.json")
+        path = os.path.join(build, "signoff", RUNS[level], "report.json")
         run = {"report": path, "verdict": None, "inputs": {}, "layout": None}
         if os.path.exists(path):
             with open(path) as stream:
                 report = json.load(stream)
             run["verdict"] = report["verdict"]
             run["inputs"] = report.get("inputs", {})
-            layout = os.path.join(build, level, "final", level + ".def")
+            layout = os.path.join(build, FOLDERS[level], "final", level + ".def")
             judged = run["inputs"].get(layout)
             run["layout"] = judged is not None and os.path.exists(layout) and judged == sha256(layout)
         runs[level] = run
