@@ -657,3 +657,62 @@ which is above the 2 W/mm2 average. The drop of a mesh grows with the current de
 with the square of its feed pitch. Feed points sized on the average would give the engine
 about 2.5%. The pitch has to shrink by the square root of 2.0 / 2.5 (0.89) over the SRAM
 rows, to about 35 um, or M8 and M9 must be widened there.
+
+Release 1.2 change
+==================
+
+The host marks a candidate that its floating-point unit could not score with that unit's
+default NaN, ``0xFFC00000``. Release 1.1 ordered a NaN with sign 1 below -infinity, so
+such a candidate passed intake and cost a 160-byte read, and its refined distance, the
+canonical NaN with sign 0, was then dropped in its lane unless the working threshold was
+itself a NaN from ``0x7FC00000`` up. Release 1.2 rejects every NaN at intake (see "Order of
+FP32 values"), flags it in STATUS.cand_nan and reports version 2 in ID. Every other value,
+infinities and zeros included, is handled as in release 1.1, and the workload's rate does
+not change. The change is made as an ECO on release 1.1's routed engine, and the lane is
+not changed.
+
+Logic that the change touches
+-----------------------------
+
+=============================  ===============================================================
+Register or signal             Change
+=============================  ===============================================================
+``rejected`` in the intake     ORed with the NaN test of the candidate head's distance
+                               (exponent all ones, fraction not zero), which is formed from the
+                               head registers beside the threshold sums' select and compare.
+                               ``rejected`` feeds the candidate pop, the clock-gate enable of
+                               the candidate buffer in the foot band, the issue stage, the
+                               in-flight counts, the batch count and the rejection event.
+STATUS[3]                      Set by a candidate with a valid tag and a NaN distance whose
+                               query can go on or open, the condition on which such a candidate
+                               is taken. The compare is not in this term.
+ID read value                  Bits 0 and 1 change (``0x52524501`` to ``0x52524502``).
+STATUS read value              Bit 3 reads the flop. Release 1.1's netlist read a constant 0
+                               there, since the flop never left 0.
+=============================  ===============================================================
+
+Release 1.1's synthesis keeps every register, so its layout already holds
+``u_registers.status[3]`` as a scan flop on a ``clk`` chain of the spine. The ECO reuses
+that flop and changes only its D cone. It adds no flop, so the chains, their lengths, the
+scan ports and the clock tree's sinks are release 1.1's.
+
+Bounds on the ECO's cells
+-------------------------
+
+The patched RTL is synthesized with the engine's own script and settings. Against the
+routed start, the router's netlist update pairs every register, block and port by name,
+proves 3,120 nets of the patched netlist equal to nets of the start, and needs 18 new
+cells for the rest: 13 gates of the patched netlist (the NaN test over 31 exponent and
+fraction bits, the OR into ``rejected``, the set term of STATUS[3] and the ID decode) and 5
+that mend one signal of the start. It moves 11 inputs of start gates to the new signals, and
+one start gate is then left without a reader. These 18 cells are the patch's synthesized
+cone, and the ECO's sign-off holds three bounds derived from it:
+
+* Cells added: at most 90, five for each cell of the cone. Each cone cell may take up to
+  four repair cells on its output net, buffers that split its load or setup repair on the
+  intake path, which now carries the NaN test, and the ECO's hold rounds may add a delay
+  cell at an end that the cone reaches.
+* Cells removed: at most 11, one for each start gate input that the update moves, since only
+  a gate that drove such an input can lose its last reader.
+* Nets rerouted: at most 330, the 63 nets whose pins the update changes and three nets (an
+  output and two inputs) for each cell that may be added.

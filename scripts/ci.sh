@@ -23,7 +23,12 @@ step() {
   fi
 }
 
-# Function checks of both levels run beside the flow
+# Patched copy of the sources for the ECO of release 1.2
+step eco-sources make eco-sources
+
+# Function checks of both levels, and the patched bench's runs, beside the flow
+signoff run signoff/engine_eco.toml --only lock,design,bench -j 2 --out build/signoff/engine_eco.ci > build/ci.signoff-engine_eco.log 2>&1 &
+engine_eco_job=$!
 signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/engine.ci > build/ci.signoff-engine.log 2>&1 &
 engine_job=$!
 signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane.ci > build/ci.signoff-lane.log 2>&1 &
@@ -33,6 +38,10 @@ lane_job=$!
 step cases make check-cases
 step bench make bench
 
+# The status register's set-and-clear unit test on the patched RTL, and its bad input
+step status-unit make status-unit
+step status-unit-bad make status-unit-bad
+
 # Both levels through placement, then the checks on the placed designs
 step flow make all lane-views
 step floorplan make check-floorplan
@@ -41,7 +50,7 @@ step equivalence make equiv-lane
 step early make early
 
 # Collect the function checks
-for job in engine lane; do
+for job in engine lane engine_eco; do
   pid_var=${job}_job
   echo "CI: signoff-$job"
   if wait "${!pid_var}" && tail -1 "build/ci.signoff-$job.log" | grep -q "SIGNOFF PARTIAL"; then

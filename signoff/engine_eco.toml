@@ -110,9 +110,26 @@ sources.VDD = [["M9", 4.800, 17.280], ["M9", 4.800, 51.840], ["M9", 4.800, 86.40
 sources.VSS = [["M9", 2.000, 17.280], ["M9", 2.000, 51.840], ["M9", 2.000, 86.400], ["M9", 2.000, 120.960], ["M9", 2.000, 155.520], ["M9", 2.000, 190.080], ["M9", 2.000, 224.640], ["M9", 2.000, 259.200], ["M9", 2.000, 293.760], ["M9", 36.560, 17.280], ["M9", 36.560, 51.840], ["M9", 36.560, 86.400], ["M9", 36.560, 120.960], ["M9", 36.560, 155.520], ["M9", 36.560, 190.080], ["M9", 36.560, 224.640], ["M9", 36.560, 259.200], ["M9", 36.560, 293.760], ["M9", 71.120, 17.280], ["M9", 71.120, 51.840], ["M9", 71.120, 86.400], ["M9", 71.120, 120.960], ["M9", 71.120, 155.520], ["M9", 71.120, 190.080], ["M9", 71.120, 224.640], ["M9", 71.120, 259.200], ["M9", 71.120, 293.760], ["M9", 105.680, 17.280], ["M9", 105.680, 51.840], ["M9", 105.680, 86.400], ["M9", 105.680, 120.960], ["M9", 105.680, 155.520], ["M9", 105.680, 190.080], ["M9", 105.680, 224.640], ["M9", 105.680, 259.200], ["M9", 105.680, 293.760], ["M9", 140.240, 17.280], ["M9", 140.240, 51.840], ["M9", 140.240, 86.400], ["M9", 140.240, 120.960], ["M9", 140.240, 155.520], ["M9", 140.240, 190.080], ["M9", 140.240, 224.640], ["M9", 140.240, 259.200], ["M9", 140.240, 293.760], ["M9", 174.800, 17.280], ["M9", 174.800, 51.840], ["M9", 174.800, 86.400], ["M9", 174.800, 120.960], ["M9", 174.800, 155.520], ["M9", 174.800, 190.080], ["M9", 174.800, 224.640], ["M9", 174.800, 259.200], ["M9", 174.800, 293.760], ["M9", 209.360, 17.280], ["M9", 209.360, 51.840], ["M9", 209.360, 86.400], ["M9", 209.360, 120.960], ["M9", 209.360, 155.520], ["M9", 209.360, 190.080], ["M9", 209.360, 224.640], ["M9", 209.360, 259.200], ["M9", 209.360, 293.760], ["M9", 243.920, 17.280], ["M9", 243.920, 51.840], ["M9", 243.920, 86.400], ["M9", 243.920, 120.960], ["M9", 243.920, 155.520], ["M9", 243.920, 190.080], ["M9", 243.920, 224.640], ["M9", 243.920, 259.200], ["M9", 243.920, 293.760], ["M9", 278.480, 17.280], ["M9", 278.480, 51.840], ["M9", 278.480, 86.400], ["M9", 278.480, 120.960], ["M9", 278.480, 155.520], ["M9", 278.480, 190.080], ["M9", 278.480, 224.640], ["M9", 278.480, 259.200], ["M9", 278.480, 293.760], ["M9", 313.040, 17.280], ["M9", 313.040, 51.840], ["M9", 313.040, 86.400], ["M9", 313.040, 120.960], ["M9", 313.040, 155.520], ["M9", 313.040, 190.080], ["M9", 313.040, 224.640], ["M9", 313.040, 259.200], ["M9", 313.040, 293.760], ["M9", 347.600, 17.280], ["M9", 347.600, 51.840], ["M9", 347.600, 86.400], ["M9", 347.600, 120.960], ["M9", 347.600, 155.520], ["M9", 347.600, 190.080], ["M9", 347.600, 224.640], ["M9", 347.600, 259.200], ["M9", 347.600, 293.760]]
 
 # The ECO's start: release 1.1's final engine layout, rebuilt by make from the frozen
-# sources and checked against its recorded checksum before the ECO runs
+# sources and checked against its recorded checksum before the ECO runs. The one start
+# cell that the ECO removes, _56310_ (OA211x2), fed only the rejection input that the
+# patched logic now drives, and the netlist update took it out when nothing read it. The
+# ECO adds no flop: it reuses u_registers.status[3] of the start.
 [frozen]
 start = "$build/engine/final/engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "a functional ECO: the router takes the patched logic in, removes the gates that no longer drive anything, and places only the new cells"
+except = ["_56310_"]
+reason = "a functional ECO: the router takes the patched logic in, removes _56310_, whose only reader the patched logic replaced, and places only the new cells"
+
+# Bounds on the ECO from the patch's synthesized cone of 18 cells (the specification's
+# "Bounds on the ECO's cells")
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "nets_rerouted"
+max = 330
