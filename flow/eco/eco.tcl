@@ -96,7 +96,8 @@ foreach inst [$block getInsts] {
 }
 puts "Fill cells cleared for the new cells: $cleared"
 
-# Place the new cells near their readers, every start cell and fill cell locked
+# Place the new cells near their readers, every start cell and fill cell locked until the
+# ECO's repair is done
 set new_cells {}
 foreach inst $added {
   dict set new_cells [$inst getName] 1
@@ -109,9 +110,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 
 # Nets of the ECO: those of new cells and of rewired or resized pins
 proc eco_nets {sorted} {
@@ -161,14 +159,14 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
+global_route -end_incremental
+
+# Free the start cells, which stayed locked through repair, since its legalizer would
+# otherwise shift them aside for new buffers
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
