@@ -8,8 +8,11 @@ timing and power budgets (BUD). A second reading of the fixed plan worked the qu
 lifecycle, the core reset and the clocking of the port registers again (R2). A third
 reading worked the changes of release 1.1 through the layouts that carried them (R3): the
 table-load clock gates, the lane's shorter tree and the engine's earlier arrival, the
-repair settings and the last hold repair. The plan was fixed as the table shows, and each row names the testbench run (``+test=`` name) or the
-flow run that covers it.
+repair settings and the last hold repair. A fourth reading (ECO1) worked the change request
+of release 1.2, with the released specification, interface and the intake and register
+RTL, across operation, limits and budgets. The plan was fixed as the table shows, and each
+row names the testbench run (``+test=`` name) or the flow run that covers it. For the ECO1
+rows a run named with ``+test=`` is a run of the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +243,62 @@ flow run that covers it.
      - The hand-off views are taken again from the layouts of the release runs, the run
        records hold the failed runs, and ``make signoff`` runs the scan shift simulation.
      - Sign-off's comparison of the committed hand-off files, ``make scan-shift``
+   * - ECO1-1
+     - A candidate ``0xFFC00000`` with tag 0 against THRESHOLD +infinity is rejected by the
+       change, but release 1.1's rule (ord(c) > ord(T + MARGIN) alone) and the bench's
+       check of every rejection require a read. The ID and STATUS tables still give 1.1's
+       values.
+     - high
+     - The specification's order and threshold sections, the interface's ID and STATUS
+       tables, the model and the bench's check of every rejection change in the patch. A
+       NaN candidate is a justified rejection and must never get a read.
+     - Patched bench on the patched RTL and on the ECO's netlist (sign-off bench and gate
+       simulation of ``engine_eco``); locked bench on the frozen design (sign-off of
+       ``engine``); the locked bench on the patched RTL fails only on ID, STATUS[3] and
+       NaN lines (``runs/eco_1_2.rst``)
+   * - ECO1-2
+     - Synthesis keeps every register, so release 1.1's layout may already hold
+       ``status[3]`` (held at 0) as a scan flop. A new flop would duplicate the name, or
+       the old one would have to be removed and the chain stitched again.
+     - high
+     - The ECO reuses the start's ``u_registers.status[3]`` and changes only its D cone.
+       The patched synthesis tags the register differently, and the ECO's target netlist
+       gives it the start's name. No flop is added.
+     - Sign-off ``equiv`` and ``frozen`` (clock_tree) of ``engine_eco``, ``make scan-shift``
+       on X4
+   * - ECO1-3
+     - Frozen placement forbids removed start cells and the clock-tree item counts added
+       sinks, so the ECO's own sweep of dead gates and any new flop fail it. Logic and
+       netlist cannot be kept by a functional ECO.
+     - high
+     - keep = ports, pins, pin_order, outline, placement, clock_tree; ``except`` names the
+       one removed cell, ``_56310_``, with its reason; start is release 1.1's final DEF,
+       checked against its recorded SHA-256 before the ECO runs.
+     - Sign-off ``frozen`` and ``goals`` of ``engine_eco``; ``make eco-start-bad``
+   * - ECO1-4
+     - A spine chain includes the AHB slave's ``hclk`` chain (``scan_in[43]``); a new flop
+       stitched there by location puts two clock domains on one chain.
+     - medium
+     - No flop is added, so no chain changes. The integration notes give the chain lengths,
+       which are release 1.1's.
+     - ``make scan-shift`` and ``make check-floorplan-eco`` on X4
+   * - ECO1-5
+     - A STATUS set and clear in one cycle cannot be arranged from the ports, since the
+       core's write edge follows the synchronizer's phase. The value list missed
+       ``0xFFC00000``, ``0x7FC00000`` and ``0x7FFFFFFF``, and no case had a NaN candidate
+       that would open a third query or that meets a stalled issue stage.
+     - medium
+     - An assertion on every STATUS bit in ``engine_registers`` (a set wins), a unit bench
+       of the register file that places a NaN event on the edge of a clearing write, and a
+       bad copy on which both fail; the values and cases are in the bench's runs.
+     - ``make status-unit``, ``make status-unit-bad``; +test=thresholds (values, NaN
+       sums), +test=query_changes (third query, batch boundaries), +test=backpressure
+       (stalled issue stage), +test=resets, +test=ahb, +test=ahb_core_resets
+   * - ECO1-6
+     - ``rejected`` feeds the candidate pop and a clock-gate enable in the foot band; flat
+       timing keeps +17.6 ps and the intake path's slack is not recorded.
+     - low
+     - The NaN test is formed beside the sums' select and compare and meets ``rejected``
+       through one OR level. The intake path falls from +90.5 ps to +35.6 ps at the slow
+       corner, and flat timing keeps +17.6 ps.
+     - ``make eco-report``, ``make flat-timing``, ``runs/eco_1_2.rst``

@@ -1,0 +1,128 @@
+ECO runs X1 to X4 of release 1.2
+================================
+
+These runs take the change of release 1.2 (NaN coarse distances rejected at intake,
+STATUS[3] ``cand_nan``, ID version 2) into release 1.1's routed engine, layout E33. Each
+starts from E33 as ``make`` rebuilds it from the frozen sources, checked against the
+SHA-256 of release 1.1's final DEF (``eco/start.sha256``). The patched RTL is synthesized
+with the engine's own script, which gives 37,239 cells against release 1.1's 37,104. Timing
+is read by the router on wires extracted as sign-off extracts them, at the slow corner in
+the functional mode (``make eco-report``). The intake path is the worst path from the
+candidate head registers (``u_foot.u_candidate.out_*``), which feed the NaN test, the tag
+check, the compare with the threshold sums, the candidate pop and the issue stage. X4 is
+the layout of release 1.2.
+
+.. image:: engine_eco.png
+   :width: 600
+   :alt: The engine of X4, dimmed, with the ECO's added cells, rewired start cells, the
+         removed cell's place and the wires of the ECO's nets drawn over it
+
+``engine_eco_zoom.png`` shows the ECO's area of the spine at 16 pixels a micron.
+
+The netlist update alone (X1)
+-----------------------------
+
+The router's netlist update, given the patched netlist as synthesis writes it, paired every
+register by name but took each back to the plain flop of synthesis, since the layout's are
+scan flops, and would have removed every chain::
+
+   [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 0 go, 13595 change
+   their kind, 0 their name, 0 hold the inverse. Ports: 0 come, 0 go.
+   [INFO ECO-0023] Of 490560 cells 15030 go and 13625 come; 39 pins of cells that stay
+   change nets; 25317 nets have other pins.
+
+Fix: the ECO writes the start's flop kinds and chain connections (``flow/eco/scan_map.tcl``)
+and puts them into the patched netlist (``flow/eco/target.tcl``) before the update. The
+update then changed only the logic: it proved 3,120 nets equal, brought in 18 cells and
+removed one start cell, ``_56310_`` (OA211x2), whose only reader the patched logic now
+drives. ``u_registers.status[3]``, whose cell tag changed in synthesis, keeps the start's
+name, so the layout keeps its flop. X1 was not routed.
+
+The engine's own hold rounds (X2)
+---------------------------------
+
+X2 placed the 18 cells, repaired setup on the ECO's nets, routed, and then ran the engine's
+own last hold repair (``do-hold-eco``). Its fast-corner round put a delay cell on the
+query-load input ``query_data[44]``, whose hold read 2.9 ps against the 3 ps margin in
+release 1.1 already, and the next round's slew repair a buffer behind it. Setup then failed
+at the slow corner on a path that the change does not touch::
+
+   u_foot.u_load.out_data[44]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1256.0 1279.8  -23.8 (VIOLATED)
+     input321/Y (BUFx2) -> _49603_/Y (AO32x1) -> hold14063/Y (HB1xp67) -> load_slew14066/Y (BUFx2)
+
+The session had also not barred the level's ``DONT_USE_CELLS``, so setup repair used delay
+cells as buffers, and it resized the rewired start cell ``_40665_``, which moved it by two
+sites. Sign-off's frozen check failed on that move.
+
+Fix: the ECO's hold rounds (``flow/eco/hold.tcl``) judge only the ends that the ECO's cells
+reach, one corner a session on wires extracted from the DEF, and change only the ECO's nets
+and cells. The session bars ``DONT_USE_CELLS``, and every start cell is held from repair.
+
+Start cells held but free to move (X3)
+--------------------------------------
+
+In X3 the repair changed no start cell, but its legalizer shifted eleven of them aside for
+the new buffers, by one to four sites::
+
+   fail placement: 11 changes: _40643_ (was 185.22 145.26 MY, is 185.112 145.26 MY),
+   _40665_ (was 185.814 144.18 R0, is 185.598 144.18 R0), ... and 6 more
+
+Fix: the start cells and the fill stay locked through the ECO's repair, and only new cells
+are placed.
+
+The ECO of release 1.2 (X4)
+---------------------------
+
+X4 places 71 cells and removes one. Of the 18 cells that the update brought in, 14 stand;
+setup repair rebuilt the other four as four cells of its own and added 53 buffers and
+inverters on the ECO's nets. Neither hold round added a cell: the worst hold through the
+ECO's cells is 56.4 ps at the slow corner and 17.7 ps at the fast corner, against the 3 ps
+margin. Sign-off's frozen check (``--only frozen`` on X4) passes with
+``except = ["_56310_"]``:
+
+=====================  =========  ====================
+Figure                 X4         Bound (specification)
+=====================  =========  ====================
+cells_added            71         90
+cells_removed          1          11
+cells_resized          0          none
+cells_moved            0          none
+nets_rerouted          184        330
+=====================  =========  ====================
+
+Timing at the slow corner, functional mode, router's timer on extracted wires:
+
+================================  ===============  ===============
+Path                              E33 (1.1)        X4 (1.2)
+================================  ===============  ===============
+Worst setup of the engine         +59.5 ps         +35.6 ps
+Intake path                       +90.5 ps         +35.6 ps
+                                  (to ``in_flight[9]``)  (to ``in_flight[9]``)
+Worst hold, slow and fast         +3.8, +3.1 ps    +3.8, +3.1 ps
+Flat setup and hold, every        +17.6, +3.1 ps   +17.6, +3.1 ps
+corner and mode
+================================  ===============  ===============
+
+The intake path is now the engine's worst path. It loses 54.9 ps: the NaN test meets the
+compare's result two levels before ``rejected`` (``remap14079``, NOR2x2), and setup repair,
+which may change only the ECO's cells, split the load of the compare's output with a
+buffer (``rebuffer14078``, BUFx3), since it could not size the start cells that drive it.
+The lines of X4's path at the change::
+
+   26.4  963.9 v _40998_/Y (AO21x2_ASAP7_75t_SL)
+   39.9 1003.8 v _56309_/Y (OR2x2_ASAP7_75t_R)
+   18.0 1021.7 ^ remap11906/Y (INVx1_ASAP7_75t_R)
+   22.0 1043.7 ^ rebuffer14078/Y (BUFx3_ASAP7_75t_SL)
+   15.4 1059.2 v remap14079/Y (NOR2x2_ASAP7_75t_SL)
+   20.7 1079.9 ^ _56322_/Y (NAND2x1_ASAP7_75t_SL)
+
+The flat worst paths of the assembled engine lie elsewhere and did not move
+(``make flat-timing`` on X4 with four lanes of L21).
+
+The ECO took 6.0 minutes from the start check to the engine's views (X4, 4 threads, with
+the patched synthesis, scan map and target, which take under half a minute, already
+built), against 9 minutes for the whole engine to GDS in release 1.1's clean build
+(``release.rst``).
+
+What was not run on X4 before its sign-off run: DRC and LVS, which only the sign-off run
+makes.
