@@ -480,8 +480,9 @@ signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS)
 signoff-engine: engine-gds signoff-lane
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-# The ECO's engine after the base engine, whose final layout is the ECO's start
-signoff-eco: eco signoff-engine $(HANDOFF_ENGINE_VIEWS)
+# The ECO's engine after the lane, beside the base engine's run under make -j 2; the
+# ECO's start is the base engine's final layout, which both share
+signoff-eco: eco signoff-lane $(HANDOFF_ENGINE_VIEWS)
 	signoff run signoff/engine_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Early sign-off: constraints and taps of the placed layouts

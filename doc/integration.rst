@@ -7,6 +7,19 @@ and registers are given in the specification (doc/specification.rst) and the int
 (doc/interface.rst). This guide gives what you need to place it, connect it, and close
 timing and power around it. Figures name the run that made them (``runs/``).
 
+This guide describes release 1.2, which is release 1.1's engine (layout E33) with one
+functional ECO (layout X4) and release 1.1's lane (L21). The ECO changes no port, pin,
+outline, placement of a release 1.1 cell or clock-tree cell, so the LEF, the pin-order file
+and the budget table are release 1.1's, and a floorplan built for 1.1 takes 1.2 as it is.
+What changes for software:
+
+* A candidate with tag 0 to 11 and a NaN coarse distance, of either sign, is rejected at
+  intake without a read and counted in COUNT_REJECTED. Release 1.1 read such a candidate
+  when its sign bit was set, which the host's default NaN ``0xFFC00000`` has.
+* STATUS[3] (``cand_nan``, RW1C) flags such a candidate. It read 0 in release 1.1.
+* ID reads ``0x52524502`` (release 1.1: ``0x52524501``). Software can tell the releases
+  apart by its low byte.
+
 Outline and placement
 =====================
 
@@ -43,7 +56,9 @@ the lanes' clock pins plus the lanes' own insertion delay. Your registers that d
 take the engine's ports must therefore be clocked at the engine's clock pin plus the
 engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
 The engine's mean arrivals in run E33 (release 1.1), counted from its clock pins, are
-74.1 ps earlier at the slow corner than in release 1.0 (494.2 ps, run E23):
+74.1 ps earlier at the slow corner than in release 1.0 (494.2 ps, run E23). The ECO of
+release 1.2 keeps the clock tree, and the budget table of its build (X4) gives the same
+arrivals:
 
 ==========  ==========  ============  ==========
 Clock       Slow        Typical       Fast
@@ -99,7 +114,9 @@ Scan and test mode
 Full scan over 44 chains, each in one clock domain. Chains 0 to 31 run through 190
 spine flops and then through the lanes (eight a lane, lane n on ``scan_in[8n+7:8n]``),
 chains 32 to 42 through the spine on ``clk``, and chain 43 through the spine's ``hclk``
-domain. The longest chain holds 675 flops. Hold ``test_mode`` high and ``scan_en`` high
+domain. The longest chain holds 675 flops. Release 1.2 adds no flop (the ECO reuses the
+``u_registers.status[3]`` flop of release 1.1), so the chains and their lengths are release
+1.1's. Hold ``test_mode`` high and ``scan_en`` high
 to shift. ``test_mode`` bypasses the core reset synchronizer and opens every clock gate.
 The chains invert, because the kit's scan flop has only an inverted output.
 ``make scan-shift`` shifts a pattern through every chain of both final netlists.
@@ -120,8 +137,9 @@ these. Measured drops and power are in the README's table of targets.
 Hand-off files
 ==============
 
-``make handoff`` builds both levels from a clean checkout (``make gds``), writes the views,
-and collects into ``build/handoff/``:
+``make handoff`` builds both levels from a clean checkout (``make gds``), makes the ECO of
+release 1.2 on the engine (``make eco``), writes the views, and collects into
+``build/handoff/``, the engine's files from the ECO's layout:
 
 ==============================================  ==================================================
 File                                            Contents
@@ -156,16 +174,23 @@ Known weaknesses and open items
 
 Open items, as ``tb/pending`` lists them:
 
-* Placed cells: 130,889 in the assembled engine against the specification's about
-  112,000. Synthesis and scan stitching give 110,765; repair cells (9,568, of which 3,808
-  in the engine), hold cells (4,343), port buffers (4,566) and clock cells (1,647) add the
-  rest.
+* Placed cells: 130,959 in the assembled engine of release 1.2 (X4 and four lanes of L21)
+  against the specification's about 112,000. Synthesis and scan stitching, with the ECO's
+  cone, give 110,778; repair cells (9,625, of which 3,865 in the engine), hold cells
+  (4,343), port buffers (4,566) and clock cells (1,647) add the rest.
 * Hold cells on the south-edge inputs: 1,497 for 1,185 inputs, 3.3% of the engine's
   cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
   420.1 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
 
 Known weaknesses:
 
+* The ECO's intake path, from the candidate head registers through the NaN test to the
+  in-flight counts, is the engine's worst setup path at +35.6 ps at the slow corner
+  (X4), against +90.5 ps in release 1.1 (``runs/eco_1_2.rst``). Flat timing of the
+  assembled engine keeps +17.6 ps, on paths that the ECO does not touch.
+* STATUS[3] is set from the candidate buffer's outputs directly, where the other
+  events are registered first, so it is set one cycle before COUNT_REJECTED counts the
+  candidate. No access at the ports can see the difference.
 * Hold is met with little to spare at the fast and slow corners. The last hold repair
   aims the ends that miss 2 ps past 0 and leaves ends that meet hold as they are.
 * The lane pin-group budgets come from two placements of the spine, widened by 15 ps and

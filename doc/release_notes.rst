@@ -2,6 +2,67 @@
 Weidena-RRE release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 makes one functional change after release 1.1's sign-off, as an ECO on release
+1.1's routed engine (layout E33, start of the ECO) with the lane unchanged. The frozen
+sources of release 1.1 still rebuild E33 byte for byte; the change is a pair of patches in
+``eco/`` that ``make`` applies to a copy of them. The README gives the release commit and
+the table of targets against measured results, each figure with its run.
+
+What changed since 1.1
+----------------------
+
+* A candidate with tag 0 to 11 and a NaN coarse distance, of either sign, is rejected at
+  intake without a read, and counted as every rejected candidate is. Release 1.1 read it
+  when its sign bit was set, as in the host's default NaN ``0xFFC00000``.
+* STATUS[3] ``cand_nan`` (RW1C) flags such a candidate. ID reads ``0x52524502``.
+* The specification, the interface, the reference model, the testbench and its stimulus
+  follow the change. The patched testbench carries the new cases in its twelve runs, and a
+  unit test of the status register places a NaN event on the edge of a clearing write,
+  which an assertion on the status register checks.
+* ``make eco`` builds the ECO from release 1.1's final engine: it checks the start against
+  its recorded SHA-256, synthesizes the patched RTL, lets the router take the patched logic
+  into the routed layout with the start's scan chains, places only the new cells, repairs
+  only the ECO's nets, and runs hold rounds of the ECO's own paths (``runs/eco_1_2.rst``).
+  ``signoff/engine_eco.toml`` signs it off with a ``[frozen]`` table against release 1.1's
+  layout and goals on the cells and nets that it changes.
+* The hand-off takes the engine from the ECO's layout.
+
+======================================  ===============  ===============
+Figure                                  Release 1.1      Release 1.2
+======================================  ===============  ===============
+ID                                      0x52524501       0x52524502
+NaN candidate (tag 0 to 11)             read if sign 1   rejected, STATUS[3]
+Engine placed cells                     45,817           45,887
+Cells added, removed by the ECO         n/a              71, 1
+Nets rerouted by the ECO                n/a              184
+Intake path setup slack, slow           +90.5 ps         +35.6 ps
+Engine worst setup, slow (router)       +59.5 ps         +35.6 ps
+Flat timing, setup and hold             +17.6, +3.1 ps   +17.6, +3.1 ps
+Hold cells, assembled engine            4,343            4,343
+Scan chains, longest                    675 flops        675 flops
+======================================  ===============  ===============
+
+Release 1.1 figures are those of E33 and of the project's own checks on it; release 1.2
+figures those of X4 (``runs/eco_1_2.rst``) and of the same checks on it.
+
+Known weaknesses of 1.2
+-----------------------
+
+The open items and the known weaknesses of release 1.1 stand, with the open items counted
+again on X4 (``tb/pending``). The ECO adds these:
+
+* The intake path loses 54.9 ps and is now the engine's worst setup path, +35.6 ps at the
+  slow corner. The ECO may size only its own cells, so its repair split the compare's
+  load with a buffer where a resize of a start cell would have served.
+* STATUS[3] is set from the candidate buffer's outputs, one cycle before COUNT_REJECTED
+  counts the candidate; no access at the ports can tell.
+* The same-cycle set and clear of STATUS[3] is checked by the unit test and the assertion,
+  not by the testbench, since no test at the ports can place it. The testbench checks
+  that a NaN is counted in the batch strongly at one batch boundary only.
+
 Release 1.1
 ===========
 

@@ -85,6 +85,11 @@ E33    engine  flat       +17.6     0         +3.1       0         0      2,347 
 S-E11  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        22.7        6.8%   420.1           7,832 um2 of cells    FAIL levels alone; spine power alone; E33
 S-L13  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --release on 41e25e7
 S-E12  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        235.9       6.8%   420.1           7,832 um2 of cells    PASS, --release on 41e25e7
+X1     engine  eco net    n/a       n/a       n/a        n/a       n/a    n/a         n/a           n/a         n/a    n/a             n/a                   netlist update alone: every flop loses scan
+X2     engine  eco route  -23.8     -23.8     n/a        0         0      n/a         n/a           n/a         n/a    n/a             n/a                   engine's hold rounds on the ECO; moved a cell
+X3     engine  eco route  +44.0     0         +3.1       0         0      2,347       45,871        n/a         n/a    n/a             n/a                   own hold rounds; 11 start cells shifted
+X4     engine  eco route  +35.6     0         +3.1       0         0      2,347       45,887        n/a         n/a    420.1           n/a                   start cells locked in repair (release 1.2)
+X4     engine  flat       +17.6     0         +3.1       0         0      2,347       45,887        n/a         n/a    420.1           n/a                   four lanes of L21
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -103,6 +108,9 @@ Records
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
+* ``eco_1_2.rst``: the ECO runs X1 to X4 of release 1.2 on release 1.1's engine (E33),
+  with ``engine_eco.png`` and ``engine_eco_zoom.png``, which draw X4's added, rewired and
+  removed cells and the wires of its nets.
 
 Pictures: ``engine_units.png`` shows the engine of the release run S-E12 (layout E33) with
 the lanes of S-L13 (L21), and ``lane_units.png`` the lane of S-L13 (``runs/release.rst``). ``make
