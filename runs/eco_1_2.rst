@@ -124,5 +124,36 @@ the patched synthesis, scan map and target, which take under half a minute, alre
 built), against 9 minutes for the whole engine to GDS in release 1.1's clean build
 (``release.rst``).
 
+The benches across the change
+-----------------------------
+
+The locked bench of release 1.1 on the patched RTL (simulator runs in a scratch copy): all
+twelve runs fail, each on lines that the change moves and on no other. Every run fails on
+the identifier::
+
+   ERROR [cycle 73] ID (000) reads 52524502, expected 52524501
+
+``ahb`` also fails on the identifier read after a write, ``ahb_core_resets`` on the
+identifier read after each core reset (it stops at 10 errors), and ``resets`` five times
+on ``STATUS (018) reads 00000008, expected 00000000``, since the NaN that it sends as the
+first candidate after a reset now sets ``cand_nan``. Apart from those lines, 11 of the logs
+equal those of release 1.1 line for line. With only the identifier changed in a scratch
+copy of the RTL, 11 runs pass and ``resets`` fails on those five lines alone.
+
+The patched bench on release 1.1's RTL: all twelve runs fail on the identifier. Five runs
+fail on it alone (``slot_reuse``, ``loads``, ``ties``, ``full_lanes``, ``queue_order``);
+the others also fail where a NaN of sign 1 got a read, where COUNT_REJECTED lacks the NaN
+candidates, where STATUS lacks bit 3, and in ``backpressure`` where ten NaN candidates are
+not all taken in 400 cycles with the read requests held.
+
+The patched bench passes on the patched RTL in the simulator (``make eco-bench``, 12 of
+12) and in sign-off's bench, gate simulation and coverage checks of ``engine_eco``. The
+status register's unit test passes on the patched RTL and fails on a copy in which a clear
+wins over a set, where the RTL's assertion on the status register fires::
+
+   %Error: engine_registers.sv:141: Assertion failed in
+   status_register_tb.dut.gen_status_check[3]: 'assert' failed.
+   status register unit, bad copy: PASS (the unit bench failed it)
+
 What was not run on X4 before its sign-off run: DRC and LVS, which only the sign-off run
 makes.
