@@ -716,3 +716,9 @@ cone, and the ECO's sign-off holds three bounds derived from it:
   a gate that drove such an input can lose its last reader.
 * Nets rerouted: at most 330, the 63 nets whose pins the update changes and three nets (an
   output and two inputs) for each cell that may be added.
+
+The NaN test meets ``rejected`` through one OR level. On the ECO's layout the intake path,
+from the candidate head registers to the in-flight counts, keeps +35.6 ps of setup slack at
+the slow corner, against +90.5 ps in release 1.1, and flat timing of the assembled engine
+keeps +17.6 ps on paths that the change does not touch (runs X4 and E33,
+``runs/eco_1_2.rst``).
