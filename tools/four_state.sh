@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state check of the engine's control outputs in Poppy
 # Usage: tools/four_state.sh [REPLACEMENT.sv ...]
-# A replacement file stands in for the RTL file of the module that it defines.
+# A replacement file stands in for the listed RTL or bench file of the same name, such as a
+# patched copy's rtl/engine.sv or tb/bench_pkg.sv.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,13 +14,14 @@ log=$cache/four_state.log
 # Take the bench's file list, with the four-state bench in place of the sign-off bench
 grep -v '^tb/engine_tb.sv$' tests/engine_bench.f > "$list"
 for file in "$@"; do
-  module=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$file" | head -n 1)
-  if [ -z "$module" ] || ! grep -q "^rtl/$module.sv$" "$list"; then
-    echo "$file defines no module of the RTL"
+  name=$(basename "$file")
+  listed=$(grep -E "^(rtl|tb)/$name\$" "$list")
+  if [ ! -f "$file" ] || [ -z "$listed" ]; then
+    echo "$file stands for no listed RTL or bench file"
     exit 1
   fi
-  echo "replacing rtl/$module.sv with $file"
-  sed -i "s#^rtl/$module.sv\$#$file#" "$list"
+  echo "replacing $listed with $file"
+  sed -i "s#^$listed\$#$file#" "$list"
 done
 echo "tb/engine_x_tb.sv" >> "$list"
 
@@ -29,9 +31,11 @@ poppy sim -f "$list" --top engine_x_tb --timescale 1ns/1ps --threads 4 --build-t
 code=$?
 grep -E '^\[cycle|^ERROR' "$log" | head -n 20
 last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
-if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+# The bench's verdict counts unknown control outputs; any other error it prints fails too
+errors=$(grep -c '^ERROR' "$log")
+if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$errors" -eq 0 ]; then
   echo "four-state check passed ($log)"
   exit 0
 fi
-echo "four-state check FAILED (exit $code, ${last:-no verdict}; see $log)"
+echo "four-state check FAILED (exit $code, ${last:-no verdict}, $errors error lines; see $log)"
 exit 1
