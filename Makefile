@@ -472,7 +472,7 @@ gds: lane-gds lane-views engine-gds
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-lane signoff-engine signoff-eco
-	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-eco check-totals scan-shift hold-census four-state
+	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-eco check-totals scan-shift hold-census four-state four-state-bad
 
 signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS)
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
@@ -747,13 +747,20 @@ eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def
 	  --lane-lef $(LANE_VIEWS)/lane.lef --eco $(ECO_ENGINE)/eco_cells.txt --start-def $(ENGINE)/final/engine.def \
 	  --width 1030 --out runs/engine_eco.png --zoom-out runs/engine_eco_zoom.png
 
-# Four-state check of the patched engine: the RTL files that the patches change stand in for
-# the locked ones
+# Four-state check of the patched engine: the RTL files that the patches change, and the
+# patched bench package with the identifier of release 1.2, stand in for the locked ones.
+# four-state-bad keeps the locked bench package, whose identifier is release 1.1's, and
+# passes only when the check fails on that mismatch.
 ECO_CHANGED_RTL = $(shell sed -n 's#^+++ b/\(rtl/[^ \t]*\).*#\1#p' $(ECO_PATCHES) | sort -u)
 
-.PHONY: four-state
+.PHONY: four-state four-state-bad
 four-state: $(ECO_SOURCES)/patched
-	tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL))
+	tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL) tb/bench_pkg.sv)
+
+four-state-bad: $(ECO_SOURCES)/patched
+	@if POPPY_CACHE=build/verif/four_state_bad tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL)); then \
+	  echo "four-state-bad: FAIL (the check passed with release 1.1's identifier)"; exit 1; \
+	else echo "four-state-bad: PASS (the check failed on the identifier)"; fi
 
 # Timing through the ECO's cells at the slow corner, on the start and on the ECO's layout,
 # each with its own extracted wires

@@ -42,6 +42,10 @@ step bench make bench
 step status-unit make status-unit
 step status-unit-bad make status-unit-bad
 
+# The four-state check of the patched engine, and its failure with release 1.1's identifier
+step four-state make four-state
+step four-state-bad make four-state-bad
+
 # Both levels through placement, then the checks on the placed designs
 step flow make all lane-views
 step floorplan make check-floorplan
