@@ -29,6 +29,10 @@ What changed since 1.1
   ``signoff/engine_eco.toml`` signs it off with a ``[frozen]`` table against release 1.1's
   layout and goals on the cells and nets that it changes.
 * The hand-off takes the engine from the ECO's layout.
+* The four-state check runs on the patched engine with the patched bench package, and
+  fails on any error line that its bench prints (``make four-state-bad`` shows it failing
+  with release 1.1's identifier). Before the release runs it ran with the locked package,
+  printed an identifier error and passed; it was run again on the release build.
 
 ======================================  ===============  ===============
 Figure                                  Release 1.1      Release 1.2
@@ -40,13 +44,17 @@ Cells added, removed by the ECO         n/a              71, 1
 Nets rerouted by the ECO                n/a              184
 Intake path setup slack, slow           +90.5 ps         +35.6 ps
 Engine worst setup, slow (router)       +59.5 ps         +35.6 ps
+Engine setup and hold slack, sign-off   +60.5, +3.1 ps   +39.9, +3.1 ps
+Engine placed cell area                 7,832 um2        7,838 um2
+Engine power with lanes (estimate)      235.9 mW         235.9 mW
 Flat timing, setup and hold             +17.6, +3.1 ps   +17.6, +3.1 ps
 Hold cells, assembled engine            4,343            4,343
 Scan chains, longest                    675 flops        675 flops
 ======================================  ===============  ===============
 
-Release 1.1 figures are those of E33 and of the project's own checks on it; release 1.2
-figures those of X4 (``runs/eco_1_2.rst``) and of the same checks on it.
+Release 1.1 figures are those of E33, of its release run S-E12 and of the project's own
+checks on it; release 1.2 figures those of X4 (``runs/eco_1_2.rst``), of its release run
+S-X2 (``runs/release.rst``) and of the same checks on it.
 
 Known weaknesses of 1.2
 -----------------------
@@ -62,6 +70,12 @@ again on X4 (``tb/pending``). The ECO adds these:
 * The same-cycle set and clear of STATUS[3] is checked by the unit test and the assertion,
   not by the testbench, since no test at the ports can place it. The testbench checks
   that a NaN is counted in the batch strongly at one batch boundary only.
+* The ECO's tie cell ``eco14010`` (TIEHIx1_ASAP7_75t_L) draws 4 markers of LIG.LISD.S.7
+  in S-X2's DRC windows, inside the cell, as the lane's tie cells do (238 markers). The
+  rule is one that stock blocks break too, which sign-off does not judge.
+* In S-E13 and S-X2 the mutants check's equivalence attempt on the survivors was stopped
+  for memory, so the three survivors, all in the unchanged lane, are argued in
+  ``runs/mutants.rst`` and not proved.
 
 Release 1.1
 ===========

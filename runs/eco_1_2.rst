@@ -92,16 +92,16 @@ nets_rerouted          184        330
 
 Timing at the slow corner, functional mode, router's timer on extracted wires:
 
-================================  ===============  ===============
-Path                              E33 (1.1)        X4 (1.2)
-================================  ===============  ===============
-Worst setup of the engine         +59.5 ps         +35.6 ps
-Intake path                       +90.5 ps         +35.6 ps
-                                  (to ``in_flight[9]``)  (to ``in_flight[9]``)
-Worst hold, slow and fast         +3.8, +3.1 ps    +3.8, +3.1 ps
-Flat setup and hold, every        +17.6, +3.1 ps   +17.6, +3.1 ps
+================================  =======================  =======================
+Path                              E33 (1.1)                X4 (1.2)
+================================  =======================  =======================
+Worst setup of the engine         +59.5 ps                 +35.6 ps
+Intake path                       +90.5 ps                 +35.6 ps
+                                  (to ``in_flight[9]``)    (to ``in_flight[9]``)
+Worst hold, slow and fast         +3.8, +3.1 ps            +3.8, +3.1 ps
+Flat setup and hold, every        +17.6, +3.1 ps           +17.6, +3.1 ps
 corner and mode
-================================  ===============  ===============
+================================  =======================  =======================
 
 The intake path is now the engine's worst path. It loses 54.9 ps: the NaN test meets the
 compare's result two levels before ``rejected`` (``remap14079``, NOR2x2), and setup repair,
@@ -157,3 +157,14 @@ wins over a set, where the RTL's assertion on the status register fires::
 
 What was not run on X4 before its sign-off run: DRC and LVS, which only the sign-off run
 makes.
+
+Sign-off of X4
+--------------
+
+``signoff run signoff/engine_eco.toml`` judged X4 with the lanes of L21 twice: S-X1
+(``--record``, working folder) and S-X2 (``--release``, on a clean checkout of commit
+19f9b6e, where ``make eco`` rebuilt X4 byte for byte). Both give SIGNOFF PASS with 31
+checks passed, ``drc`` and ``lvs`` among them; ``frozen`` and ``goals`` pass with the
+figures of the table above, and sign-off's worst setup slack is +39.9 ps (the router's
++35.6 ps above). ``runs/release.rst`` gives S-X2's figures, what it did not judge, and the
+durations.

@@ -1,6 +1,135 @@
 Release runs
 ============
 
+Release 1.2: S-L14, S-X1, S-L15, S-L16, S-E13 and S-X2
+-------------------------------------------------------
+
+Release 1.2 keeps release 1.1's lane (L21) and base engine (E33) and adds the ECO's engine
+(X4, ``runs/eco_1_2.rst``). The record runs were made in the working folder on X4 with the
+lanes of L21: S-L14 (``signoff run signoff/lane.toml --record``) passed with every figure
+of S-L12 again, and S-X1 (``signoff run signoff/engine_eco.toml --record``) passed and
+added the ``engine_eco`` rows to ``runs/signoff.csv`` (commit 19f9b6e). The base engine's
+record rows are S-E11's, renewed in power after S-L12, as release 1.1 left them.
+
+The release runs were made on a clean checkout of commit 19f9b6e on a new machine, in
+``/var/cache`` with an empty build folder and an empty home folder, by these steps in
+order:
+
+#. ``make gds THREADS=14`` built the lane and the base engine to GDS. The base engine's
+   final DEF has release 1.1's SHA-256 (``eco/start.sha256``), so the ECO's start check
+   passed.
+#. ``make eco THREADS=14`` built the ECO; its final DEF equals X4's byte for byte
+   (SHA-256 ``95fc0b70...``).
+#. ``make signoff-lane SIGNOFF_FLAGS=--release THREADS=10``: S-L15.
+#. ``make -j2 signoff-engine signoff-eco SIGNOFF_FLAGS=--release THREADS=7``: since both
+   targets name the lane's run as a prerequisite, this call ran the lane's run again
+   first (S-L16, at 7 cores), and then S-E13 (base engine) and S-X2 (ECO's engine) side by
+   side. ``make signoff`` makes the same runs in one call and runs the lane once.
+#. The project's own checks (``make flat-timing lane-boundary check-floorplan
+   check-floorplan-eco check-totals scan-shift hold-census four-state``), then ``make
+   handoff``, ``make eco-start-bad eco-report`` and ``make eco-bench``.
+
+The commits after 19f9b6e change documents, the run table and a picture, which no build or
+sign-off run reads, and the four-state check: the patched engine's run had printed
+``ERROR [cycle 73] ID reads 52524502`` against the locked bench package's identifier and
+still passed, since that bench's verdict counts only unknown control outputs. The check
+now takes the patched bench package and fails on any error line (``make four-state``,
+``make four-state-bad``, commits cdf5535 and 301768a). Run again on the release build, it
+passed, and its bad input, the locked bench package, failed on that line.
+
+A local CI run (``.ci/run`` on another clean checkout of 19f9b6e, empty home folder,
+``THREADS=4``) shared the machine during the first half hour and passed in 22 minutes;
+one on commit 301768a passed in 20 minutes, with two ``--only mutants`` runs beside it
+for its first ten minutes.
+
+Durations on this machine (15 cores), from the log of those steps:
+
+=========================================================  ==================
+Step                                                       Minutes
+=========================================================  ==================
+Lane and base engine to GDS, lane views                    10
+ECO, from the start check to the views                     3.7
+S-L15 (``--release``, 10 cores)                            17
+S-L16 (``--release``, 7 cores)                             23
+S-E13 and S-X2 side by side (``--release``, 7 cores each)  66
+Own checks                                                 5
+``make handoff`` after them                                0.4 (25 s)
+Whole build and runs                                       130
+=========================================================  ==================
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+All four release runs give SIGNOFF PASS. S-L15 and S-L16 pass 29 checks each (lock,
+frozen, antenna, levels and faults not applicable) with the figures of S-L13; S-E13
+passes 29 (lock, frozen, antenna, rebuilt and faults not applicable; its hand-off views
+moved to the ECO's configuration) with the figures of S-E12; S-X2 passes 31 (lock,
+antenna and faults not applicable). Each ``record`` check found the figures of
+``runs/signoff.csv``, and S-X2's are S-X1's.
+
+=====================================  ===============  ===============  ===============
+Figure                                 Lane (S-L15)     Engine 1.1       ECO engine
+                                                        (S-E13)          (S-X2)
+=====================================  ===============  ===============  ===============
+Setup slack, worst corner and mode     +26.5 ps         +60.5 ps         +39.9 ps
+Hold slack, worst corner and mode      +0.7 ps          +3.1 ps          +3.1 ps
+Outline (die area)                     20,547 um2       106,622 um2      106,622 um2
+Placed cells                           21,268           45,817           45,887
+Placed cell area                       3,129 um2        7,832 um2        7,838 um2
+Synthesized cells                      18,498           37,100           37,235
+Clock latency and skew (own regs.)     218.6 ps, 31 ps  420.1 ps, 26 ps  420.1 ps, 26 ps
+Power (workload, SRAM estimates)       53.3 mW          235.9 mW         235.9 mW
+                                                        (lanes incl.)    (lanes incl.)
+Static IR drop, worst rail             0.74%            1.76%            1.76%
+Bench throughput (``workload``)        848 M/s          848 M/s          848 M/s
+Mutants caught, all and control        29/30, 18/20     29/30, 18/20     29/30, 18/20
+DRC violations (deck on sampled        0 (42 of 208)    0 (216 of        0 (216 of
+windows)                                                1,080)           1,080)
+=====================================  ===============  ===============  ===============
+
+S-X2's ``[frozen]`` check passed all seven items against release 1.1's final DEF (ports,
+pins, pin order, outline, placement with the one listed removal ``_56310_``, clock tree,
+and no unused ``except`` entry), and its goals: cells added 71 (at most 90), cells
+removed 1 (at most 11), nets rerouted 184 (at most 330), throughput 848 M/s (at least
+840), die area 106,622 um2 (at most 108,000). Its bench, gate simulation (synthesized and
+final netlist, three random starts and all ones) and coverage (785 of 785 lines, 338 of
+338 branches) ran the patched bench. Of its 50 mutants, the 7 drawn in the modules that
+the patch changes (``engine_intake``, ``engine_registers``, ``engine``) were all caught. The three survivors lie in the unchanged lane: mutants 12 and 90
+(``lane_beat_control.sv`` lines 81 and 141) and 108 (``lane_finish.sv`` line 114), the
+same changes as S-E13's 12, 90 and 107 and as the mutants of those numbers that
+``runs/mutants.rst`` argues unobservable from the RTL.
+
+The project's own checks on the same layouts: flat timing met every corner and mode
+(setup +17.6 ps at the slow corner, hold +3.1 ps at the fast one), with every lane
+pin-group share within its budget; the lane-boundary check passed at the three corners;
+the floorplan checks passed (31 items in the lane, 24 in the ECO's engine); the SLVT share
+is 10.0% in the lane and 6.8% in the ECO's engine; the IR-drop sums are VDD 0.66% + 1.76%
+= 2.42% and VSS 0.74% + 1.24% = 1.97%, against 3%; the scan shift simulation passed every
+chain (54 items, the longest chain 675 flops); the hold census counts 499 hold cells in the
+lane and 2,347 in the ECO's engine; and the four-state check passed (715 cycles, none with
+an unknown control output). ``make handoff`` passed its checks, its manifest names commit
+19f9b6e and both PASS verdicts (``engine_eco`` for the engine), and each of the ten files
+in ``handoff/`` equals the one it built, byte for byte. ``make eco-start-bad`` failed the
+start check on a DEF with one cell moved, as it should, and ``make eco-bench`` passed 12
+of 12 runs.
+
+What was not judged in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``lock`` check had nothing to compare in the clean checkout, which has no copy of the
+specification's lock beside it; ``signoff lock`` in the working folder gives the verdict
+recorded in the README. The DRC decks ran on sampled windows, and markers of rules that
+stock blocks break too are not judged: 231,300 in 13 rules in S-E13 and 230,602 in 14 in
+S-X2. The fourteenth rule, LIG.LISD.S.7, has 4 markers in S-X2, all inside the ECO's tie
+cell ``eco14010`` (TIEHIx1_ASAP7_75t_L at 181.224, 82.62 um), which ties input C of the
+rewired start cell ``_53183_`` (AND4x1) high. The lane's 238 markers of that rule all lie
+inside its tie cells too (read from its run's marker list and DEF), and release 1.1's
+engine has no tie cell. In both engine runs the mutants
+check's equivalence attempt on the survivors did not run: the prover was stopped by the
+machine for memory (``yosys exited with -9``), with the two runs side by side on 47 GB, so
+the three survivors stand as survivors, none proved equivalent, and the argument of
+``runs/mutants.rst`` stands without a proof.
+
 Release 1.1: S-L12, S-E11, S-L13 and S-E12
 ------------------------------------------
 

@@ -90,6 +90,12 @@ X2     engine  eco route  -23.8     -23.8     n/a        0         0      n/a   
 X3     engine  eco route  +44.0     0         +3.1       0         0      2,347       45,871        n/a         n/a    n/a             n/a                   own hold rounds; 11 start cells shifted
 X4     engine  eco route  +35.6     0         +3.1       0         0      2,347       45,887        n/a         n/a    420.1           n/a                   start cells locked in repair (release 1.2)
 X4     engine  flat       +17.6     0         +3.1       0         0      2,347       45,887        n/a         n/a    420.1           n/a                   four lanes of L21
+S-L14  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --record, L21 again
+S-X1   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    PASS, --record, X4 with lanes of L21
+S-L15  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --release on 19f9b6e
+S-L16  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --release on 19f9b6e, again
+S-E13  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        235.9       6.8%   420.1           7,832 um2 of cells    PASS, --release on 19f9b6e, E33
+S-X2   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    PASS, --release on 19f9b6e, X4
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -104,7 +110,8 @@ Records
 * ``hold_closure.rst``: the hold cells by class, their causes and runs LX1, L10 to L14 and
   E20 to E23.
 * ``release.rst``: the release builds and their runs, S-L9, S-E8, S-L10 and S-E9 of
-  release 1.0, and S-L12, S-E11, S-L13 and S-E12 of release 1.1.
+  release 1.0, S-L12, S-E11, S-L13 and S-E12 of release 1.1, and S-L14, S-X1, S-L15,
+  S-L16, S-E13 and S-X2 of release 1.2.
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
@@ -112,9 +119,9 @@ Records
   with ``engine_eco.png`` and ``engine_eco_zoom.png``, which draw X4's added, rewired and
   removed cells and the wires of its nets.
 
-Pictures: ``engine_units.png`` shows the engine of the release run S-E12 (layout E33) with
-the lanes of S-L13 (L21), and ``lane_units.png`` the lane of S-L13 (``runs/release.rst``). ``make
-pictures`` draws both from the final DEFs, without wires and fill cells, and with the
+Pictures: ``engine_units.png`` shows the engine of release 1.2 (layout X4, release run
+S-X2) with the lanes of L21, and ``lane_units.png`` the lane of L21 (release runs S-L13
+and S-L15, ``runs/release.rst``). ``make pictures`` draws both from the final DEFs, without wires and fill cells, and with the
 tap cells faint. Each cell is coloured by the unit in its instance name. Logic that
 synthesis left without a hierarchical name takes the unit it drives through its signal
 nets, or else the unit that drives it. Clock-tree, repair and port buffers are grey. The
