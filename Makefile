@@ -736,9 +736,12 @@ eco-bench: $(ECO_SOURCES)/patched
 status-unit: $(ECO_SOURCES)/patched
 	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit tests/run_status_unit.sh
 
-# Show the unit test failing on a status register whose clear wins over a set
+# Show the unit test failing on three bad register files: a clear that wins over a set,
+# a query count that loses bit 9 of its sum, and a request taken before it was seen low
 status-unit-bad: $(ECO_SOURCES)/patched
 	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad-count
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad-arm
 
 # Pictures of the ECO's cells and rerouted nets on the engine, whole and in detail
 .PHONY: eco-picture
