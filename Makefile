@@ -743,6 +743,15 @@ status-unit-bad: $(ECO_SOURCES)/patched
 	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad-count
 	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad-arm
 
+# The intake's unit test: the lane of every read against the round robin over the lanes
+# with a free slot, and its failure on four copies that each never take one place of it
+.PHONY: intake-unit intake-unit-bad
+intake-unit: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/intake_unit tests/run_intake_unit.sh
+
+intake-unit-bad: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/intake_unit_bad tests/run_intake_unit.sh bad
+
 # Pictures of the ECO's cells and rerouted nets on the engine, whole and in detail
 .PHONY: eco-picture
 eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def

@@ -38,9 +38,11 @@ lane_job=$!
 step cases make check-cases
 step bench make bench
 
-# The status register's set-and-clear unit test on the patched RTL, and its bad input
+# The unit tests of the register file and of the intake on the patched RTL, with their bad inputs
 step status-unit make status-unit
 step status-unit-bad make status-unit-bad
+step intake-unit make intake-unit
+step intake-unit-bad make intake-unit-bad
 
 # The four-state check of the patched engine, and its failure with release 1.1's identifier
 step four-state make four-state
