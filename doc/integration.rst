@@ -181,6 +181,9 @@ Open items, as ``tb/pending`` lists them:
 * Hold cells on the south-edge inputs: 1,497 for 1,185 inputs, 3.3% of the engine's
   cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
   420.1 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
+* Mutants of review draws: 14 mutants of four further draws of the sign-off mutants
+  check survive the bench in modules that release 1.2 does not change, with no better
+  test yet (``runs/eco_1_2.rst``).
 
 Known weaknesses:
 

@@ -29,6 +29,10 @@ What changed since 1.1
   ``signoff/engine_eco.toml`` signs it off with a ``[frozen]`` table against release 1.1's
   layout and goals on the cells and nets that it changes.
 * The hand-off takes the engine from the ECO's layout.
+* The patch adds unit benches of the register file (STATUS set and clear in one cycle, a
+  request held over a core reset, the event counters) and of the intake (the lane of every
+  read), run by ``make status-unit`` and ``make intake-unit`` and in CI with their bad
+  copies.
 * The four-state check runs on the patched engine with the patched bench package, and
   fails on any error line that its bench prints (``make four-state-bad`` shows it failing
   with release 1.1's identifier). Before the release runs it ran with the locked package,
@@ -76,6 +80,12 @@ again on X4 (``tb/pending``). The ECO adds these:
 * In S-E13 and S-X2 the mutants check's equivalence attempt on the survivors was stopped
   for memory, so the three survivors, all in the unchanged lane, are argued in
   ``runs/mutants.rst`` and not proved.
+* Four review draws of the mutants check (``--seed`` 1 to 4 on the ECO's engine) left 3
+  survivors in the modules that the ECO changes, none in its own logic, and 14 in modules
+  that it does not change. The 3 have unit tests in the patch (the register file's
+  counters and a request held over a core reset, the intake's lane round robin), each
+  seen to fail on a bad copy that makes the mutant's change in the RTL; the 14 are an open
+  item (``tb/pending``: ``mutants_review_draws``).
 
 Release 1.1
 ===========

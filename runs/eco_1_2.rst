@@ -158,6 +158,73 @@ wins over a set, where the RTL's assertion on the status register fires::
 What was not run on X4 before its sign-off run: DRC and LVS, which only the sign-off run
 makes.
 
+Mutants of the changed modules
+------------------------------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in control logic. Its
+draw in S-X2 put 7 in the three modules that the patch changes (``engine``,
+``engine_intake``, ``engine_registers``), and the patched bench caught all 7. For more of
+them, the check was run again on the release build with other draws, ``signoff run
+signoff/engine_eco.toml --only mutants --seed N`` for N = 1 to 4 (``--seed`` is the
+command's draw for a review; these runs are not sign-off runs and judge nothing else):
+
+==========  ===========  ========  ==========  =================================  ===========================
+Draw        In changed   Caught    Proved      Survived                           Better test
+            modules                equivalent
+==========  ===========  ========  ==========  =================================  ===========================
+S-X2        7            7         0           none
+seed 1      5            4         1 (27)      none
+seed 2      7            5         0           103: ``engine_registers.sv:182``,  register file unit test,
+                                               bit 9 of COUNT_QUERIES's sum       bad copy ``bad-count``
+                                               stuck at 0
+                                               109: ``engine_registers.sv:98``,   register file unit test,
+                                               ``performed`` inverted in          bad copy ``bad-arm``
+                                               ``performed | armed``
+seed 3      6            4         1 (28)      2: ``engine_intake.sv:230``, one   intake unit test, bad
+                                               place of the lane round robin      copies 0 to 3
+                                               stuck at 0
+seed 4      7            7         0           none
+==========  ===========  ========  ==========  =================================  ===========================
+
+The two mutants that sign-off gave as equivalent (seed 1's 27 and seed 3's 28) hold one
+bit of ``query_live`` at 1 where ``engine.sv`` line 287 reads it for the threshold table's
+queue; the check's own proof that no output uses the difference passed for each (its
+log: property proved).
+
+None of the three survivors touches the logic that the ECO changed, and none can be seen
+by the patched bench, whose runs hand off fewer than 512 queries, hold no AHB request over
+a core reset and never fill the lanes' metadata slots in a known way. Each now has a
+better test in the patch, in a unit bench that drives the module alone:
+
+* ``make status-unit``: the register file's unit bench now also counts each of the six
+  event counters through 0x3FF, 0x400, 0x7FF, 0x800, 0xFFF and 0x1000, and holds a
+  request high over a core reset, which the specification (AHB transfers across a reset)
+  says the core ignores until it has seen it low. ``make status-unit-bad`` builds the
+  bad copies ``bad-count`` (the query count's sum loses bit 9, as mutant 103) and
+  ``bad-arm`` (``performed`` inverted, as mutant 109); the unit bench fails each, on six
+  COUNT_QUERIES reads and on the held request's acknowledge.
+* ``make intake-unit``: a unit bench of the intake feeds it candidates that are never
+  rejected, frees metadata slots itself, and checks the lane and slot of each of 900
+  reads against the specification's rule (Reads and refinement: round robin over the
+  lanes with a free slot, a lane's slots in order). All four counts of full lanes passed
+  over occur (462, 174, 147 and 117 reads with 0, 1, 2 and 3). ``make intake-unit-bad``
+  builds four copies that each never take one place of the round robin, and the unit
+  bench fails all four.
+
+The mutants themselves are netlist mutants of the whole engine, so they were not run in
+the unit benches; the bad copies make the same changes in the RTL. Sign-off's mutants
+check runs only the patched engine bench, so the three would still be listed as
+survivors in those draws.
+
+The same draws left survivors in modules that release 1.2 does not change, which the
+locked bench of release 1.1 covers: seed 1's 5, 21 and 22 (lane, ``rre_fp32_add``,
+``rre_pkg``, ``lane_scale_multiply``) and 108 (``engine_queue_entry``); seed 2's 9
+(``lane_accumulate``), 92 (``engine_key_compare``) and 107 (``engine_query_load``); seed
+3's 1 and 5 (lane) and 24 (``engine_skid_buffer``); seed 4's 9 (lane), 90
+(``engine_queue_entry``), 91 (``lane_return_fifo``) and 108 (``engine_threshold_table``).
+They have no better test yet and are an open item (``tb/pending``). In seeds 1 and 3, as
+in S-X2, the check's equivalence attempt on the survivors was stopped for memory.
+
 Sign-off of X4
 --------------
 

@@ -30,17 +30,24 @@ order:
    handoff``, ``make eco-start-bad eco-report`` and ``make eco-bench``.
 
 The commits after 19f9b6e change documents, the run table and a picture, which no build or
-sign-off run reads, and the four-state check: the patched engine's run had printed
+sign-off run reads; they add unit benches of the register file and of the intake to the
+bench patch (``runs/eco_1_2.rst``, Mutants of the changed modules), which the patched copy
+then holds but no sign-off run reads, and the project's own row ``mutants_review_draws``
+to ``tb/pending``, which judges nothing; and they change the four-state check: the patched engine's run had printed
 ``ERROR [cycle 73] ID reads 52524502`` against the locked bench package's identifier and
 still passed, since that bench's verdict counts only unknown control outputs. The check
 now takes the patched bench package and fails on any error line (``make four-state``,
 ``make four-state-bad``, commits cdf5535 and 301768a). Run again on the release build, it
-passed, and its bad input, the locked bench package, failed on that line.
+passed, and its bad input, the locked bench package, failed on that line. The unit
+benches and their bad copies were run on the release build too, and passed (``make
+status-unit status-unit-bad intake-unit intake-unit-bad``), and ``make eco`` there rebuilt
+nothing after the patch changed.
 
 A local CI run (``.ci/run`` on another clean checkout of 19f9b6e, empty home folder,
 ``THREADS=4``) shared the machine during the first half hour and passed in 22 minutes;
 one on commit 301768a passed in 20 minutes, with two ``--only mutants`` runs beside it
-for its first ten minutes.
+for its first ten minutes, and one on commit 9d20e87, which adds the unit benches, passed
+in 17 minutes.
 
 Durations on this machine (15 cores), from the log of those steps:
 
@@ -128,7 +135,9 @@ engine has no tie cell. In both engine runs the mutants
 check's equivalence attempt on the survivors did not run: the prover was stopped by the
 machine for memory (``yosys exited with -9``), with the two runs side by side on 47 GB, so
 the three survivors stand as survivors, none proved equivalent, and the argument of
-``runs/mutants.rst`` stands without a proof.
+``runs/mutants.rst`` stands without a proof. Four further draws of the mutants check on
+the same build (``--seed`` 1 to 4, for a review) and the tests that they led to are in
+``runs/eco_1_2.rst``.
 
 Release 1.1: S-L12, S-E11, S-L13 and S-E12
 ------------------------------------------
