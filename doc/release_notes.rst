@@ -78,8 +78,9 @@ again on X4 (``tb/pending``). The ECO adds these:
   in S-X2's DRC windows, inside the cell, as the lane's tie cells do (238 markers). The
   rule is one that stock blocks break too, which sign-off does not judge.
 * In S-E13 and S-X2 the mutants check's equivalence attempt on the survivors was stopped
-  for memory, so the three survivors, all in the unchanged lane, are argued in
-  ``runs/mutants.rst`` and not proved.
+  for memory; in S-X4, run alone, it ran and found none of the three survivors, all in
+  the unchanged lane, equivalent. They are argued in ``runs/mutants.rst`` and not
+  proved.
 * Four review draws of the mutants check (``--seed`` 1 to 4 on the ECO's engine) left 3
   survivors in the modules that the ECO changes, none in its own logic, and 14 in modules
   that it does not change. The 3 have unit tests in the patch (the register file's

@@ -1,8 +1,8 @@
 Release runs
 ============
 
-Release 1.2: S-L14, S-X1, S-L15, S-L16, S-E13 and S-X2
--------------------------------------------------------
+Release 1.2: S-L14, S-X1, S-L15, S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4
+---------------------------------------------------------------------------------
 
 Release 1.2 keeps release 1.1's lane (L21) and base engine (E33) and adds the ECO's engine
 (X4, ``runs/eco_1_2.rst``). The record runs were made in the working folder on X4 with the
@@ -138,6 +138,35 @@ the three survivors stand as survivors, none proved equivalent, and the argument
 ``runs/mutants.rst`` stands without a proof. Four further draws of the mutants check on
 the same build (``--seed`` 1 to 4, for a review) and the tests that they led to are in
 ``runs/eco_1_2.rst``.
+
+Second release build, commit afdc77f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commits after 19f9b6e changed the four-state check, the bench patch's unit benches
+and ``tb/pending``, so the release runs were made again on a second clean checkout, of
+commit afdc77f, the last commit before this record that changes anything but documents,
+with empty build and home folders, on the same machine:
+
+#. ``make gds eco THREADS=14``, 10 minutes: both final engine DEFs have the SHA-256 of
+   E33 (the start check passed) and of X4 again.
+#. S-L17, ``make signoff-lane SIGNOFF_FLAGS=--release THREADS=14``, 10 minutes: SIGNOFF
+   PASS, 29 checks passed, the figures of S-L15.
+#. S-E14 and S-X3 side by side, started with the commands of ``make signoff-engine`` and
+   ``make signoff-eco`` (``signoff run ... --release -j 7``) but outside make, 59
+   minutes. S-E14 gives SIGNOFF PASS, 29 checks passed, with the figures of S-E13.
+   S-X3 gives SIGNOFF FAIL: its ``rebuilt`` check found no ``build/handoff/engine.lef``,
+   since the hand-off views that ``make signoff-eco`` builds before its run had not been
+   built. Its other 30 checks passed, ``frozen``, ``goals`` and ``record`` among them,
+   with the figures of S-X2 (setup +39.9 ps, hold +3.1 ps, 235.9 mW, 71 cells added, 1
+   removed, 184 nets rerouted). The step's failure also stopped the script before the own
+   checks.
+#. The hand-off views were then built in the same folder (each equals the one in
+   ``handoff/``, byte for byte), and the ECO's run was started again alone, ``signoff run
+   signoff/engine_eco.toml -j 14 --release``, as S-X4. S-X4 gives SIGNOFF PASS, 31 checks passed, with the
+   figures of S-X2 and S-X3, in 24 minutes. Run alone, its mutants check's equivalence
+   attempt on the survivors ran, and found none of the three (the same lane mutants as in
+   S-X2) equivalent. The own checks were not run on this build;
+   they ran on the first one, whose final DEFs are the same byte for byte.
 
 Release 1.1: S-L12, S-E11, S-L13 and S-E12
 ------------------------------------------

@@ -96,6 +96,10 @@ S-L15  lane    sign-off   +26.5     0         +0.7       0         0      499   
 S-L16  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --release on 19f9b6e, again
 S-E13  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        235.9       6.8%   420.1           7,832 um2 of cells    PASS, --release on 19f9b6e, E33
 S-X2   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    PASS, --release on 19f9b6e, X4
+S-L17  lane    sign-off   +26.5     0         +0.7       0         0      499         21,268        53.3        10.0%  218.6           3,129 um2 of cells    PASS, --release on afdc77f
+S-E14  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        235.9       6.8%   420.1           7,832 um2 of cells    PASS, --release on afdc77f, E33
+S-X3   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    FAIL rebuilt alone: views not built; X4
+S-X4   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    PASS, --release on afdc77f, X4
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -111,7 +115,7 @@ Records
   E20 to E23.
 * ``release.rst``: the release builds and their runs, S-L9, S-E8, S-L10 and S-E9 of
   release 1.0, S-L12, S-E11, S-L13 and S-E12 of release 1.1, and S-L14, S-X1, S-L15,
-  S-L16, S-E13 and S-X2 of release 1.2.
+  S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4 of release 1.2.
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
