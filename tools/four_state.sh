@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-cache=${POPPY_CACHE:-build/verif/four_state}
+cache=${FOUR_STATE_CACHE:-build/verif/four_state}
 mkdir -p "$cache"
 list=$cache/files.f
 log=$cache/four_state.log
