@@ -770,7 +770,7 @@ four-state: $(ECO_SOURCES)/patched
 	tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL) tb/bench_pkg.sv)
 
 four-state-bad: $(ECO_SOURCES)/patched
-	@if POPPY_CACHE=build/verif/four_state_bad tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL)); then \
+	@if FOUR_STATE_CACHE=build/verif/four_state_bad tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL)); then \
 	  echo "four-state-bad: FAIL (the check passed with release 1.1's identifier)"; exit 1; \
 	else echo "four-state-bad: PASS (the check failed on the identifier)"; fi
 
