@@ -144,8 +144,10 @@ Second release build, commit afdc77f
 
 The commits after 19f9b6e changed the four-state check, the bench patch's unit benches
 and ``tb/pending``, so the release runs were made again on a second clean checkout, of
-commit afdc77f, the last commit before this record that changes anything but documents,
-with empty build and home folders, on the same machine:
+commit afdc77f, with empty build and home folders, on the same machine. After it, the
+commits change documents and rename the four-state check's cache variable
+(``FOUR_STATE_CACHE``, commits 3fdc7c5 and 9117952), which no sign-off run reads; ``make
+four-state four-state-bad`` passed again with the rename on this build. The steps:
 
 #. ``make gds eco THREADS=14``, 10 minutes: both final engine DEFs have the SHA-256 of
    E33 (the start check passed) and of X4 again.
