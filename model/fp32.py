@@ -113,6 +113,16 @@ def from_integer(number):
     return _pack(1 if number < 0 else 0, abs(number), 0)
 
 
+def is_nan(value):
+    """Whether the encoding is a NaN, of either sign."""
+    return (value >> 23) & 0xFF == 0xFF and value & 0x7FFFFF != 0
+
+
+def flush(value):
+    """A subnormal reads as a zero of its sign."""
+    return value & 0x80000000 if (value >> 23) & 0xFF == 0 else value
+
+
 def order(value):
     """Unsigned key with the engine's order of FP32 values (-0 below +0)."""
     value &= 0xFFFFFFFF

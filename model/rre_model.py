@@ -113,31 +113,46 @@ def final_threshold(survivor_list, programmed, depth):
     return programmed
 
 
+def rejected_against(coarse, bound):
+    """Intake rejection against a threshold-plus-margin sum.
+
+    A NaN distance of either sign is always rejected, whatever the sum, even a NaN
+    sum. Any other distance, read with a subnormal as a zero of its sign, is
+    rejected when ord(c) > ord(sum).
+    """
+    return fp32.is_nan(coarse) or fp32.order(fp32.flush(coarse)) > fp32.order(bound)
+
+
 def rejection_justified(coarse, survivor_list, programmed, margin, depth):
     """Whether a candidate that got no read could have been rejected."""
-    limit = fp32.add(final_threshold(survivor_list, programmed, depth), margin)
-    return fp32.order(coarse) > fp32.order(limit)
+    return rejected_against(coarse, fp32.add(final_threshold(survivor_list, programmed, depth), margin))
 
 
 def rejected_now(coarse, working_threshold, margin):
     """Intake rejection against the current working threshold."""
-    return fp32.order(coarse) > fp32.order(fp32.add(working_threshold, margin))
+    return rejected_against(coarse, fp32.add(working_threshold, margin))
 
 
 def split_queries(stream):
     """Query boundaries of a candidate stream.
 
-    stream: list of (tag, last). Returns (queries, flags) where queries is a list of
-    (tag, [positions]) and flags holds the sticky STATUS bits cand_tag and
-    query_switch that the stream sets. A tag of 12 to 15 is dropped, last included.
+    stream: list of (tag, last) or (tag, last, coarse). Returns (queries, flags) where
+    queries is a list of (tag, [positions]) and flags holds the sticky STATUS bits
+    cand_tag, query_switch and cand_nan that the stream sets. A tag of 12 to 15 is
+    dropped, last included, and sets cand_tag alone whatever its distance. A NaN
+    distance with a valid tag sets cand_nan and otherwise opens and ends queries as
+    any other candidate does.
     """
     queries = []
     open_query = None
-    flags = {"cand_tag": False, "query_switch": False}
-    for position, (tag, last) in enumerate(stream):
+    flags = {"cand_tag": False, "query_switch": False, "cand_nan": False}
+    for position, entry in enumerate(stream):
+        tag, last = entry[0], entry[1]
         if tag >= SLOTS:
             flags["cand_tag"] = True
             continue
+        if len(entry) > 2 and fp32.is_nan(entry[2]):
+            flags["cand_nan"] = True
         if open_query is not None and open_query[0] != tag:
             flags["query_switch"] = True
             queries.append(open_query)
@@ -161,7 +176,7 @@ def reference_run(stream, records, tables, slot_tables, thresholds, margin, dept
     and the indices rejected. With immediate returns each read is refined before
     the next candidate is judged, which is one legal timing of the engine.
     """
-    queries, _ = split_queries([(tag, last) for _, tag, _, last in stream])
+    queries, _ = split_queries([(tag, last, coarse) for _, tag, coarse, last in stream])
     words, rejected = [], []
     taken = 0
     for tag, positions in queries:
@@ -210,6 +225,23 @@ def _self_test():
         (encode_digits([1, 1, 1, 1, 1]), 242),
         (decode_byte(121), [0, 0, 0, 0, 0]),
         (decode_byte(250), [0, 0, 0, 0, 0]),
+        (fp32.is_nan(0x7F800001) and fp32.is_nan(0xFFFFFFFF), True),
+        (fp32.is_nan(0x7F800000) or fp32.is_nan(0xFF800000), False),
+        (rejected_against(0xFFC00000, fp32.POSITIVE_INFINITY), True),
+        (rejected_against(0xFF800001, fp32.NEGATIVE_INFINITY), True),
+        (rejected_against(0x7F800001, fp32.CANONICAL_NAN), True),
+        (rejected_against(0x7FC00000, fp32.add(fp32.POSITIVE_INFINITY, fp32.NEGATIVE_INFINITY)), True),
+        (rejected_against(0x7F800000, fp32.CANONICAL_NAN), False),
+        (rejected_against(0x7F800000, fp32.POSITIVE_INFINITY), False),
+        (rejected_against(0xFF800000, fp32.NEGATIVE_INFINITY), False),
+        (rejected_against(0x80000000, 0x00000000), False),
+        (rejected_against(0x00000000, 0x80000000), True),
+        (rejected_against(0x00000001, 0x00000000), False),
+        (split_queries([(0, 0, 0xFFC00000), (0, 1, 0x3F800000)])[1]["cand_nan"], True),
+        (split_queries([(13, 1, 0xFFC00000), (0, 1, 0x3F800000)])[1], {"cand_tag": True, "query_switch": False,
+                                                                   "cand_nan": False}),
+        (split_queries([(0, 0, 0x3F800000), (1, 1, 0x7FC00000)])[0], [(0, [0]), (1, [1])]),
+        (split_queries([(2, 1, 0x7FFFFFFF), (2, 1, 0x3F800000)])[0], [(2, [0]), (2, [1])]),
     ]
     failed = [number for number, (seen, wanted) in enumerate(checks) if seen != wanted]
 

@@ -23,12 +23,7 @@ step() {
   fi
 }
 
-# Patched copy of the sources for the ECO of release 1.2
-step eco-sources make eco-sources
-
-# Function checks of both levels, and the patched bench's runs, beside the flow
-signoff run signoff/engine_eco.toml --only lock,design,bench -j 2 --out build/signoff/engine_eco.ci > build/ci.signoff-engine_eco.log 2>&1 &
-engine_eco_job=$!
+# Function checks of both levels beside the flow
 signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/engine.ci > build/ci.signoff-engine.log 2>&1 &
 engine_job=$!
 signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane.ci > build/ci.signoff-lane.log 2>&1 &
@@ -38,13 +33,13 @@ lane_job=$!
 step cases make check-cases
 step bench make bench
 
-# The unit tests of the register file and of the intake on the patched RTL, with their bad inputs
+# The unit tests of the register file and of the intake, with their bad inputs
 step status-unit make status-unit
 step status-unit-bad make status-unit-bad
 step intake-unit make intake-unit
 step intake-unit-bad make intake-unit-bad
 
-# The four-state check of the patched engine, and its failure with release 1.1's identifier
+# The four-state check of the engine, and its failure on a return FIFO without its reset
 step four-state make four-state
 step four-state-bad make four-state-bad
 
@@ -56,7 +51,7 @@ step equivalence make equiv-lane
 step early make early
 
 # Collect the function checks
-for job in engine lane engine_eco; do
+for job in engine lane; do
   pid_var=${job}_job
   echo "CI: signoff-$job"
   if wait "${!pid_var}" && tail -1 "build/ci.signoff-$job.log" | grep -q "SIGNOFF PARTIAL"; then

@@ -43,8 +43,22 @@ name = "shift"
 sdc = ["constraints/engine.sdc"]
 vars = { MODE = "shift" }
 
-# The engine's hand-off files come from the ECO's layout since release 1.2, and
-# signoff/engine_eco.toml compares them
+# Hand-off files committed in handoff/, from make handoff
+[[rebuilt]]
+committed = "handoff/engine.lef"
+built = "$build/handoff/engine.lef"
+
+[[rebuilt]]
+committed = "handoff/engine_*.lib"
+built = "$build/handoff/engine_*.lib"
+
+[[rebuilt]]
+committed = "handoff/engine_pins.txt"
+built = "$build/handoff/engine_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/budgets.txt"
+built = "$build/handoff/budgets.txt"
 
 # The output buffer's state takes only IDLE, FILLING and SENDING from reset on
 [[coverage.exclude]]
