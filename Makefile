@@ -51,7 +51,7 @@ lane-synth: $(LANE_RESULTS)/1_synth.odb
 LANE_FLOORPLAN := flow/lane/outline.tcl flow/lane/pins.tcl flow/lane/macros.tcl flow/lane/post_floorplan.tcl \
   flow/lane/pdn.tcl flow/lane/post_pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 
-$(LANE)/floorplan.sum: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_FLOORPLAN) $(LANE_SETTINGS) FORCE | $(LANE_RESULTS)/1_synth.odb
+$(LANE)/floorplan.sum: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc constraints/lane_func.sdc constraints/lane_budgets.tcl $(LANE_FLOORPLAN) $(LANE_SETTINGS) FORCE | $(LANE_RESULTS)/1_synth.odb
 	$(checksum)
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE)/floorplan.sum
@@ -64,7 +64,7 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # Lane placement and its timing
 $(LANE)/place.sum: $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
-    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl \
+    flow/common/post_global_place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl \
     tools/pre_global_place.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
@@ -84,17 +84,21 @@ $(LANE)/cts.sum: $(LANE_RESULTS)/3_place.odb $(LANE_CTS) $(LANE_SETTINGS) FORCE
 $(LANE_RESULTS)/4_cts.odb: $(LANE)/cts.sum
 	$(call LANE_FLOW,do-cts)
 
+$(LANE_RESULTS)/4_cts.sdc: $(LANE_RESULTS)/4_cts.odb ;
+
 .PHONY: lane-cts
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 # Lane global route, detailed route and fill cells
-$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl $(LANE_SETTINGS) FORCE
+$(LANE)/grt.sum: $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_CTS) tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE)/grt.sum
 	$(call LANE_FLOW,do-5_1_grt)
 
-$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(LANE_SETTINGS) FORCE
+$(LANE_RESULTS)/5_1_grt.sdc: $(LANE_RESULTS)/5_1_grt.odb ;
+
+$(LANE)/route.sum: $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_CTS) flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(LANE_SETTINGS) FORCE
 	$(checksum)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE)/route.sum
@@ -152,18 +156,6 @@ ENGINE_SETTINGS := flow/engine/config.mk flow/common/stages.mk tools/tools.mk
 ENGINE_FLOORPLAN := flow/engine/outline.tcl flow/engine/pins.tcl flow/engine/macros.tcl \
   flow/engine/post_floorplan.tcl flow/engine/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 
-# The ECO's engine of release 1.2 (built at the end of this file), which the hand-off and
-# the checks of the final layout take
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_ENGINE := $(ECO)/engine
-ECO_RESULTS := $(ECO_ENGINE)/results/asap7/engine/base
-ECO_VIEWS := $(ECO_ENGINE)/views
-RELEASE := $(ECO_ENGINE)
-RELEASE_RESULTS := $(ECO_RESULTS)
-RELEASE_VIEWS := $(ECO_VIEWS)
-RELEASE_FLOW = $(call ECO_FLOW,$(ECO_ENGINE),$(1))
-
 # Engine synthesis, with the lanes as cells of their abstract
 $(ENGINE)/synth.sum: $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
     $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
@@ -180,7 +172,7 @@ $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_RESULTS)
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 
 # Engine floorplan: outline, pins and pin-order file, lanes, scan swap, taps and grid
-$(ENGINE)/floorplan.sum: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_FLOORPLAN) \
+$(ENGINE)/floorplan.sum: $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc constraints/engine_func.sdc $(ENGINE_FLOORPLAN) \
     $(ENGINE_SETTINGS) FORCE | $(ENGINE_RESULTS)/1_synth.odb
 	$(checksum)
 
@@ -194,7 +186,7 @@ engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 
 # Engine placement and its timing
 $(ENGINE)/place.sum: $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc flow/common/timing.tcl \
-    flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl \
+    flow/common/post_global_place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl tools/post_resize.tcl \
     tools/pre_global_place.tcl $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
@@ -214,17 +206,21 @@ $(ENGINE)/cts.sum: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_CTS) $(ENGINE_SETTINGS
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE)/cts.sum
 	$(call ENGINE_FLOW,do-cts)
 
+$(ENGINE_RESULTS)/4_cts.sdc: $(ENGINE_RESULTS)/4_cts.odb ;
+
 .PHONY: engine-cts
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 
 # Engine global route, detailed route and fill cells
-$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl $(ENGINE_SETTINGS) FORCE
+$(ENGINE)/grt.sum: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc $(ENGINE_CTS) tools/repair_options.tcl flow/common/hold_repair.tcl flow/common/recover.tcl $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE)/grt.sum
 	$(call ENGINE_FLOW,do-5_1_grt)
 
-$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(ENGINE_SETTINGS) FORCE
+$(ENGINE_RESULTS)/5_1_grt.sdc: $(ENGINE_RESULTS)/5_1_grt.odb ;
+
+$(ENGINE)/route.sum: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_CTS) flow/common/hold_eco.tcl flow/common/hold_repair.tcl flow/common/stages.mk $(ENGINE_SETTINGS) FORCE
 	$(checksum)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE)/route.sum
@@ -280,29 +276,38 @@ $(ENGINE_VIEWS)/engine_slow.lib $(ENGINE_VIEWS)/engine_fast.lib $(ENGINE_VIEWS)/
 .PHONY: engine-views
 engine-views: $(ENGINE_VIEWS)/engine.lef
 
+# The intake path at the slow corner on the final engine, from the candidate head
+# registers, with the ECO's timing report and no ECO list
+.PHONY: intake-path
+intake-path: $(ENGINE)/final/engine.gds
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow \
+	  ECO_REPORT_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(ENGINE)/final/engine.spef) \
+	  > $(ENGINE)/intake_path.log 2>&1
+	grep -A4 -E "^Design:|^Intake path" $(ENGINE)/intake_path.log
+
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
-  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
-  > $(RELEASE)/flat_$(1)_$(2)$(5).log 2>&1
+  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
+  > $(ENGINE)/flat_$(1)_$(2)$(5).log 2>&1
 
 .PHONY: flat-timing
-flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds
+flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
 	$(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
-	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL" $(RELEASE)/flat_*.log
+	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL" $(ENGINE)/flat_*.log
 
 # Show the lane pin-group check failing on a returns minimum that no spine meets
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	! $(call FLAT_RUN,fast,func,$$(FAST_LIB_FILES),FLAT_QUIET=1 FLAT_BUDGETS=$(CURDIR)/tests/cases/lane_budgets_tight.tcl,_bad)
-	grep -E "^FAIL u_lane[0-3] returns in_min" $(RELEASE)/flat_fast_func_bad.log
+	grep -E "^FAIL u_lane[0-3] returns in_min" $(ENGINE)/flat_fast_func_bad.log
 
 # Clock skew and insertion delay at the lane boundary, one corner a session, from the
 # final files as they stand
 BOUNDARY_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/lane_boundary_clock.tcl FLAT_CORNER=$(1) \
-  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
-  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(RELEASE)/lane_boundary_$(1)$(4).log 2>&1
+  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
+  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(ENGINE)/lane_boundary_$(1)$(4).log 2>&1
 
 .PHONY: lane-boundary lane-boundary-bad
 lane-boundary:
@@ -310,25 +315,26 @@ lane-boundary:
 	  $(call BOUNDARY_RUN,slow,$$(SLOW_LIB_FILES)) || status=1; \
 	  $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; \
 	  $(call BOUNDARY_RUN,fast,$$(FAST_LIB_FILES)) || status=1; \
-	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(RELEASE)/lane_boundary_$(corner).log); \
+	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(ENGINE)/lane_boundary_$(corner).log); \
 	  exit $$status
 
 # Show the check failing with lane 0's clock made late, at the corner that passes without it
 lane-boundary-bad:
 	! $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS),LANE_BOUNDARY_SDC=$(CURDIR)/tests/cases/lane_clock_late.sdc,_bad)
-	grep -E "^FAIL u_lane0 skew" $(RELEASE)/lane_boundary_typical_bad.log
+	grep -E "^FAIL u_lane0 skew" $(ENGINE)/lane_boundary_typical_bad.log
 
 .PHONY: engine-gds
 engine-gds: $(ENGINE)/final/engine.gds
 
 # Hand-off to the parent: final databases, merged GDS, views, netlists, parasitics and
-# constraints of both levels, the budget table and the engine's pin order
+# constraints of both levels, the budget table, the engine's pin order and the spare maps
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typical fast
 HANDOFF_LANE_VIEWS := $(HANDOFF)/lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/lane_$(corner).lib)
 HANDOFF_ENGINE_VIEWS := $(HANDOFF)/engine.lef $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).lib) \
   $(HANDOFF)/engine_pins.txt $(HANDOFF)/budgets.txt
-HANDOFF_ITEMS := $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF)/lane.odb $(HANDOFF)/engine.odb \
+HANDOFF_SPARES := $(HANDOFF)/lane_spares.txt $(HANDOFF)/engine_spares.txt
+HANDOFF_ITEMS := $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES) $(HANDOFF)/lane.odb $(HANDOFF)/engine.odb \
   $(HANDOFF)/engine.gds $(HANDOFF)/lane.v $(HANDOFF)/engine.v \
   $(foreach level,lane engine,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
     $(foreach mode,func shift,$(HANDOFF)/$(level)_$(mode).sdc))
@@ -339,11 +345,11 @@ $(HANDOFF)/lane.odb: $(LANE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.odb: $(RELEASE_RESULTS)/6_final.odb
+$(HANDOFF)/engine.odb: $(ENGINE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.gds: $(RELEASE)/final/engine.gds
+$(HANDOFF)/engine.gds: $(ENGINE)/final/engine.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -351,7 +357,7 @@ $(HANDOFF)/lane.v: $(LANE)/final/lane.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.v: $(RELEASE)/final/engine.v
+$(HANDOFF)/engine.v: $(ENGINE)/final/engine.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -360,7 +366,7 @@ $(HANDOFF)/lane_%.spef: $(LANE)/final/lane.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine_%.spef: $(RELEASE)/final/engine.spef
+$(HANDOFF)/engine_%.spef: $(ENGINE)/final/engine.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -373,20 +379,20 @@ $(HANDOFF)/lane_%.lib: $(LANE_VIEWS)/lane_%.lib
 	@mkdir -p $(dir $@)
 	{ echo "/* Generated by make lane-views (flow/lane/views.tcl) from the routed lane */"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine.lef: $(RELEASE_VIEWS)/engine.lef
+$(HANDOFF)/engine.lef: $(ENGINE_VIEWS)/engine.lef
 	@mkdir -p $(dir $@)
-	{ echo "# Generated by make eco-views (flow/engine/views.tcl) from the routed engine of the ECO"; sed '1{/generated-by:/d}' $<; } > $@
+	{ echo "# Generated by make engine-views (flow/engine/views.tcl) from the routed engine"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine_%.lib: $(RELEASE_VIEWS)/engine_%.lib
+$(HANDOFF)/engine_%.lib: $(ENGINE_VIEWS)/engine_%.lib
 	@mkdir -p $(dir $@)
-	{ echo "/* Generated by make eco-views (flow/engine/views.tcl) from the routed engine of the ECO */"; sed '1{/generated-by:/d}' $<; } > $@
+	{ echo "/* Generated by make engine-views (flow/engine/views.tcl) from the routed engine */"; sed '1{/generated-by:/d}' $<; } > $@
 
 # Sessions on each routed level, redone when their scripts or constraints change
 $(LANE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl constraints/lane.sdc constraints/lane_budgets.tcl \
     constraints/lane_func.sdc constraints/lane_shift.sdc FORCE
 	$(checksum)
 
-$(RELEASE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
+$(ENGINE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
     constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc FORCE
 	$(checksum)
 
@@ -403,12 +409,12 @@ $(LANE)/handoff/arrival.txt: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb \
 	$(call HANDOFF_CORNER,LANE,lane,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
-$(RELEASE)/handoff/arrival.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
+$(ENGINE)/handoff/arrival.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
 	@mkdir -p $(dir $@)
-	$(call HANDOFF_CORNER,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call HANDOFF_CORNER,RELEASE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
-	$(call HANDOFF_CORNER,RELEASE,engine,fast,$$(FAST_LIB_FILES))
+	$(call HANDOFF_CORNER,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call HANDOFF_CORNER,ENGINE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_CORNER,ENGINE,engine,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
 # Constraints of each mode as the timer holds them after the tree, all corners loaded
@@ -422,34 +428,45 @@ $(HANDOFF)/lane_%.sdc: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb $(foreach
 	@mkdir -p $(LANE)/handoff
 	$(call HANDOFF_SDC,LANE,lane,$*,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS))
 
-$(HANDOFF)/engine_%.sdc: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
+$(HANDOFF)/engine_%.sdc: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
 	@mkdir -p $(ENGINE)/handoff
-	$(call HANDOFF_SDC,RELEASE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_SDC,ENGINE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
 
 # Engine pins in the memory controller's order, from the final layout
-$(HANDOFF)/engine_pins.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb
+$(HANDOFF)/engine_pins.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb
 	@mkdir -p $(ENGINE)/handoff
 	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
 	  HANDOFF_PINS=$(CURDIR)/$@) > $(ENGINE)/handoff/pins.log 2>&1
 
+# Spare maps: the lane's in its own frame, the engine's own spares, then every lane's
+$(HANDOFF)/lane_spares.txt: $(LANE_RESULTS)/6_final.odb scripts/handoff_spares.tcl
+	@mkdir -p $(dir $@) $(LANE)/handoff
+	$(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_spares.tcl HANDOFF_DB=$(CURDIR)/$< \
+	  HANDOFF_SPARES=$(CURDIR)/$@) > $(LANE)/handoff/spares.log 2>&1
+
+$(HANDOFF)/engine_spares.txt: $(ENGINE_RESULTS)/6_final.odb $(HANDOFF)/lane_spares.txt scripts/handoff_spares.tcl
+	@mkdir -p $(dir $@) $(ENGINE)/handoff
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_spares.tcl HANDOFF_DB=$(CURDIR)/$< \
+	  HANDOFF_LANE_SPARES=$(CURDIR)/$(HANDOFF)/lane_spares.txt HANDOFF_SPARES=$(CURDIR)/$@) > $(ENGINE)/handoff/spares.log 2>&1
+
 # Budget table of both levels
-$(RELEASE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
+$(ENGINE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
 	$(checksum)
 
-$(HANDOFF)/budgets.txt: $(RELEASE)/handoff/budgets.sum \
+$(HANDOFF)/budgets.txt: $(ENGINE)/handoff/budgets.sum \
     $(HANDOFF)/lane_func.sdc $(HANDOFF)/engine_func.sdc $(HANDOFF)/lane.lef $(HANDOFF)/engine.lef \
-    $(LANE)/handoff/arrival.txt $(RELEASE)/handoff/arrival.txt
+    $(LANE)/handoff/arrival.txt $(ENGINE)/handoff/arrival.txt
 	BUDGET_TABLE=$@ BUDGET_LANE_SDC=$(HANDOFF)/lane_func.sdc BUDGET_LANE_LEF=$(HANDOFF)/lane.lef \
 	  BUDGET_LANE_ARRIVAL=$(LANE)/handoff/arrival.txt BUDGET_ENGINE_SDC=$(HANDOFF)/engine_func.sdc \
-	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(RELEASE)/handoff/arrival.txt \
+	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(ENGINE)/handoff/arrival.txt \
 	  tclsh scripts/handoff_budgets.tcl
 
 # Collect, write the manifest and check the hand-off
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --build $(BUILD) $(HANDOFF_ITEMS)
 
 .PHONY: handoff handoff-bad handoff-update
-handoff: gds eco $(HANDOFF_ITEMS)
+handoff: gds $(HANDOFF_ITEMS)
 	$(HANDOFF_MANIFEST)
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF)
 
@@ -461,7 +478,7 @@ handoff-bad: $(HANDOFF_ITEMS)
 	grep -q "^FAIL pin order" $(BUILD)/handoff_bad.log
 
 # Copy the small hand-off files of this build into the repository
-handoff-update: $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS)
+handoff-update: $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES)
 	cp $^ handoff/
 
 # Both levels to GDS, then their sign-off runs, the lane first
@@ -471,19 +488,15 @@ gds: lane-gds lane-views engine-gds
 # SIGNOFF_FLAGS adds options to both runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-engine signoff-eco
-	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-eco check-totals scan-shift hold-census four-state four-state-bad
+signoff: signoff-lane signoff-engine
+	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift hold-census four-state four-state-bad
 
 signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS)
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-signoff-engine: engine-gds signoff-lane
+signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS)
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-# The ECO's engine after the lane, beside the base engine's run under make -j 2; the
-# ECO's start is the base engine's final layout, which both share
-signoff-eco: eco signoff-lane $(HANDOFF_ENGINE_VIEWS)
-	signoff run signoff/engine_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Early sign-off: constraints and taps of the placed layouts
 EARLY_DEFS := $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
@@ -516,15 +529,19 @@ CENSUS_RUN = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/hold_census.tcl
   > $($(1))/hold_census_$(3).log 2>&1
 
 .PHONY: hold-census
-hold-census: $(LANE)/final/lane.gds $(RELEASE)/final/engine.gds
+hold-census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
 	$(call CENSUS_RUN,LANE,lane,slow,$$(SLOW_LIB_FILES))
 	$(call CENSUS_RUN,LANE,lane,fast,$$(FAST_LIB_FILES))
-	$(call CENSUS_RUN,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call CENSUS_RUN,RELEASE,engine,fast,$$(FAST_LIB_FILES))
-	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(RELEASE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
+	$(call CENSUS_RUN,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call CENSUS_RUN,ENGINE,engine,fast,$$(FAST_LIB_FILES))
+	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(ENGINE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
 
-# Floorplan and scan targets of both placed levels
-CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
+# Floorplan, scan and spare targets of both levels, placed and final
+# The kit's slow Liberty of the spare cells prices the loads of their tie cells.
+CHECK_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
+CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CONFIG=$(3) CHECK_LIBS='$(CHECK_LIBS)' \
+  $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-engine check-floorplan-bad
 check-floorplan: check-floorplan-lane check-floorplan-engine
@@ -536,21 +553,51 @@ check-floorplan-lane: $(LANE_RESULTS)/3_place.odb
 check-floorplan-engine: $(ENGINE_RESULTS)/3_place.odb check-floorplan-lane
 	CHECK_BLOCK_CHAINS=$(LANE)/chains.txt $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
 
-# The same check on the ECO's final layout, whose chains are the start's
-.PHONY: check-floorplan-eco
-check-floorplan-eco: $(ECO_RESULTS)/6_final.odb check-floorplan-lane
-	CHECK_BLOCK_CHAINS=$(LANE)/chains.txt $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
+.PHONY: check-floorplan-final check-floorplan-final-lane check-floorplan-final-engine
+check-floorplan-final: check-floorplan-final-lane check-floorplan-final-engine
 
-# Show the check failing on settings that break the lane's routing layers
-check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
+check-floorplan-final-lane: $(LANE_RESULTS)/6_final.odb
+	CHECK_CHAINS_OUT=$(LANE)/chains_final.txt $(call CHECK_FLOORPLAN,lane,$<,flow/lane/config.mk)
+
+check-floorplan-final-engine: $(ENGINE_RESULTS)/6_final.odb check-floorplan-final-lane
+	CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
+
+# Show the check failing on settings that break the lane's routing layers, and on spares
+check-floorplan-bad: $(LANE_RESULTS)/3_place.odb check-floorplan-spares-bad
 	! $(call CHECK_FLOORPLAN,lane,$<,tests/cases/floorplan_bad_lane.mk)
+
+# Show the spare checks failing on a copy of the placed lane with one spare input left
+# open and one group moved into a memory's halo: the items that fail on the copy and not
+# on the lane itself, numbers and details aside, must be exactly those two
+SPARES_BAD := $(BUILD)/check_spares
+FAIL_ITEMS = grep '^FAIL' $(1) | sed -e 's/ (.*//' -e 's/[0-9][0-9.,%]*//g' | sort
+
+.PHONY: check-floorplan-spares-bad
+check-floorplan-spares-bad: $(LANE_RESULTS)/3_place.odb
+	@mkdir -p $(SPARES_BAD)
+	SPARES_BAD_DB=$< SPARES_BAD_OUT=$(SPARES_BAD)/lane_bad.odb $(OPENROAD_EXE) -exit tests/cases/spares_bad_lane.tcl
+	$(call CHECK_FLOORPLAN,lane,$<,flow/lane/config.mk) > $(SPARES_BAD)/lane_good.log 2>&1 || true
+	! $(call CHECK_FLOORPLAN,lane,$(SPARES_BAD)/lane_bad.odb,flow/lane/config.mk) > $(SPARES_BAD)/lane_bad.log 2>&1
+	$(call FAIL_ITEMS,$(SPARES_BAD)/lane_good.log) > $(SPARES_BAD)/lane_good.items
+	$(call FAIL_ITEMS,$(SPARES_BAD)/lane_bad.log) | comm -13 $(SPARES_BAD)/lane_good.items - > $(SPARES_BAD)/lane_bad.items
+	grep -E "^FAIL|^[0-9]+ passed" $(SPARES_BAD)/lane_bad.log
+	test "$$(wc -l < $(SPARES_BAD)/lane_bad.items)" -eq 2
+	grep -q "^FAIL spare logic inputs on their group" $(SPARES_BAD)/lane_bad.items
+	grep -q "^FAIL spares clear of macro halos" $(SPARES_BAD)/lane_bad.items
 
 # Layout pictures of the final levels, cells coloured by unit
 .PHONY: pictures
-pictures: $(LANE)/final/lane.def $(RELEASE)/final/engine.def
+pictures: $(LANE)/final/lane.def $(ENGINE)/final/engine.def
 	python3 scripts/unit_picture.py lane $(LANE)/final/lane.def --out runs/lane_units.png
-	python3 scripts/unit_picture.py engine $(RELEASE)/final/engine.def --lane-def $(LANE)/final/lane.def \
+	python3 scripts/unit_picture.py engine $(ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
 	  --lane-lef $(LANE_VIEWS)/lane.lef --out runs/engine_units.png
+
+# Spare groups of the final levels, boxed and numbered on the dimmed layout
+.PHONY: pictures-spares
+pictures-spares: $(LANE)/final/lane.def $(ENGINE)/final/engine.def
+	python3 scripts/unit_picture.py lane $(LANE)/final/lane.def --spares --out runs/lane_spares.png
+	python3 scripts/unit_picture.py engine $(ENGINE)/final/engine.def --spares --lane-def $(LANE)/final/lane.def \
+	  --lane-lef $(LANE_VIEWS)/lane.lef --out runs/engine_spares.png
 
 # Generated test inputs equal what their generator writes now
 .PHONY: check-cases
@@ -567,7 +614,7 @@ bench:
 # SLVT share of each level and the IR-drop sum of both, after both sign-off runs
 .PHONY: check-totals check-totals-bad
 check-totals:
-	python3 scripts/check_totals.py --engine-netlist $(RELEASE)/final/engine.v --engine-report $(BUILD)/signoff/engine_eco/report.json
+	python3 scripts/check_totals.py --engine-netlist $(ENGINE)/final/engine.v --engine-report $(BUILD)/signoff/engine/report.json
 
 # Show the check failing on a netlist with too many SLVT cells
 check-totals-bad:
@@ -575,8 +622,8 @@ check-totals-bad:
 
 # Shift a pattern through every scan chain of both final netlists
 .PHONY: scan-shift scan-shift-bad
-scan-shift: $(LANE)/final/lane.v $(RELEASE)/final/engine.v
-	ENGINE_NETLIST=$(RELEASE)/final/engine.v scripts/scan_shift.sh all
+scan-shift: $(LANE)/final/lane.v $(ENGINE)/final/engine.v
+	ENGINE_NETLIST=$(ENGINE)/final/engine.v scripts/scan_shift.sh all
 
 # Show the shift check failing on a lane netlist with one scan connection cut
 scan-shift-bad: $(LANE)/final/lane.v
@@ -605,182 +652,41 @@ census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
 	python3 scripts/power_census.py --build $(BUILD) $(CENSUS_RUNS) > $(CENSUS)/power.log
 	grep -h "^Cells" $(CENSUS)/vt_*.log
 
-# Functional ECO of release 1.2 on release 1.1's routed engine: the patches in eco/ are
-# applied to a copy of the locked sources, the patched RTL is synthesized as the engine
-# is, and the router takes the patched logic into 1.1's final layout
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ENGINE_RTL))
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
-  WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
-  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(2)
-ECO_START_CHECK = scripts/check_eco_start.sh
+# Unit tests of the register file and of the intake, each with its bad copies
+UNIT := $(BUILD)/unit
 
-# Patched copy of the locked sources
-$(ECO)/sources.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/*.sh tests/*.f sim/*.sv) designs/engine.json FORCE
-	$(checksum)
-
-$(ECO_SOURCES)/patched: $(ECO)/sources.sum
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model sim tests designs $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/patched
-
-# Synthesis of the patched RTL with the engine's script and settings
-$(ECO)/synth.sum: $(ECO_SOURCES)/patched $(ECO_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
-    $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
-	$(checksum)
-
-$(ECO)/synth/engine.v: $(ECO)/synth.sum
-	$(call ECO_FLOW,$(ECO)/synth,do-synthesis)
-	cp $(ECO)/synth/results/asap7/engine/base/1_2_yosys.v $@
-
-.PHONY: eco-synth
-eco-synth: $(ECO)/synth/engine.v
-
-# The start must be release 1.1's final engine, byte for byte
-.PHONY: eco-start eco-start-bad
-eco-start: $(ENGINE)/final/engine.def
-	$(ECO_START_CHECK) $< eco/start.sha256
-
-# Show the start check failing on a final DEF with one component moved by a site
-eco-start-bad: $(ENGINE)/final/engine.def
-	mkdir -p $(ECO)
-	perl -pe 'if (!$$moved && s/ PLACED \( (\d+) / " PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' $< > $(ECO)/start_bad.def
-	! $(ECO_START_CHECK) $(ECO)/start_bad.def eco/start.sha256
-
-# Scan flops and chains of the start, and the patched netlist with them
-$(ECO)/scan_map.txt: $(ENGINE_RESULTS)/6_final.odb flow/eco/scan_map.tcl
-	$(ECO_START_CHECK) $(ENGINE)/final/engine.def eco/start.sha256
-	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/scan_map.tcl ECO_START_DB=$(CURDIR)/$< \
-	  ECO_SCAN_MAP=$(CURDIR)/$@) > $(ECO)/scan_map.log 2>&1
-
-$(ECO)/target.sum: $(ECO)/synth/engine.v $(ECO)/scan_map.txt flow/eco/target.tcl FORCE
-	$(checksum)
-
-$(ECO)/target.odb: $(ECO)/target.sum
-	$(call ECO_FLOW,$(ECO)/synth,do-script SCRIPT=$(CURDIR)/flow/eco/target.tcl ECO_SYNTH_NETLIST=$(CURDIR)/$(ECO)/synth/engine.v \
-	  ECO_SCAN_MAP=$(CURDIR)/$(ECO)/scan_map.txt ECO_TARGET_DB=$(CURDIR)/$@) > $(ECO)/target.log 2>&1
-
-# The ECO on the routed start, then a hold round of its own paths at each corner, timed on
-# wires extracted as sign-off extracts them, and fill cells
-ECO_HOLD_ROUND = $(call ECO_FLOW,$(ECO_ENGINE),do-def DEF_STAGE=$(1)) \
-    > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco_def_$(1).log 2>&1 && \
-  $(call ECO_FLOW,$(ECO_ENGINE),do-extract EXTRACT_DEF=$(CURDIR)/$(ECO_RESULTS)/$(1).def EXTRACT_SPEF=$(CURDIR)/$(ECO_RESULTS)/$(1).spef) \
-    > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco_extract_$(1).log 2>&1 && \
-  $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/hold.tcl CORNERS=$(2) ECO_HOLD_STAGE=$(1) ECO_HOLD_OUT=$(3) \
-    ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco_hold_$(1).log 2>&1
-
-$(ECO)/route.sum: $(ECO)/target.sum $(ENGINE)/final/engine.def flow/eco/eco.tcl tools/eco_netlist.tcl \
-    flow/eco/hold.tcl flow/common/write_def.tcl flow/common/extract.tcl flow/common/hold_repair.tcl $(ENGINE_SETTINGS) FORCE
-	$(checksum)
-
-$(ECO_RESULTS)/5_route.odb: $(ECO)/route.sum $(ECO)/target.odb
-	$(ECO_START_CHECK) $(ENGINE)/final/engine.def eco/start.sha256
-	rm -rf $(ECO_RESULTS) $(ECO_ENGINE)/logs $(ECO_ENGINE)/reports
-	mkdir -p $(ECO_RESULTS) $(ECO_ENGINE)/logs/asap7/engine/base
-	cp $(ENGINE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_START_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
-	  ECO_TARGET_DB=$(CURDIR)/$(ECO)/target.odb ECO_NETLIST_TCL=$(CURDIR)/tools/eco_netlist.tcl \
-	  ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco.log 2>&1
-	$(call ECO_HOLD_ROUND,5_2_route_eco,slow,5_2_route_eco_slow)
-	$(call ECO_HOLD_ROUND,5_2_route_eco_slow,fast,5_2_route)
-	$(call ECO_FLOW,$(ECO_ENGINE),do-5_3_fillcell do-5_route do-5_route.sdc)
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
-	$(call ECO_FLOW,$(ECO_ENGINE),do-finish)
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(LANE)/final/lane.gds
-	$(call ECO_FLOW,$(ECO_ENGINE),do-gds)
-
-$(ECO_ENGINE)/final/engine.gds: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(dir $@)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_ENGINE)/final/engine.def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_ENGINE)/final/engine.v
-	$(call ECO_FLOW,$(ECO_ENGINE),do-extract EXTRACT_DEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.def EXTRACT_SPEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.spef)
-	cp $< $@
-
-$(ECO_ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.v $(ECO_ENGINE)/final/engine.spef: $(ECO_ENGINE)/final/engine.gds ;
-
-# Views of the ECO's engine, made as the engine's are
-ECO_VIEW = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/engine/views.tcl VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
-  VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(ECO_VIEWS)/engine_views.sdc VIEWS_DIR=$(CURDIR)/$(ECO_VIEWS)) \
-  > $(ECO_VIEWS)/views_$(1).log 2>&1
-
-$(ECO_VIEWS)/engine_views.sdc: constraints/engine_func.sdc
-	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
-
-$(ECO_VIEWS)/engine.lef: $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/engine_views.sdc flow/engine/views.tcl \
-    $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_typical.lib $(LANE_VIEWS)/lane_fast.lib
-	rm -f $@
-	$(call ECO_VIEW,fast,$$(FAST_LIB_FILES))
-	$(call ECO_VIEW,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
-	$(call ECO_VIEW,slow,$$(SLOW_LIB_FILES))
-
-$(ECO_VIEWS)/engine_slow.lib $(ECO_VIEWS)/engine_fast.lib $(ECO_VIEWS)/engine_typical.lib: $(ECO_VIEWS)/engine.lef ;
-
-.PHONY: eco eco-views
-eco: $(ECO_ENGINE)/final/engine.gds eco-views
-eco-views: $(ECO_VIEWS)/engine.lef
-
-# The patched bench in the simulator, and the status register's unit test, each run in the
-# patched copy, whose tests/cases the patched bench reads
-.PHONY: eco-bench status-unit status-unit-bad
-eco-bench: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && BENCH_BUILD=$(CURDIR)/$(ECO)/bench tests/run_bench.sh
-
-status-unit: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit tests/run_status_unit.sh
+.PHONY: status-unit status-unit-bad intake-unit intake-unit-bad
+status-unit:
+	UNIT_BUILD=$(UNIT)/status tests/run_status_unit.sh
 
 # Show the unit test failing on three bad register files: a clear that wins over a set,
 # a query count that loses bit 9 of its sum, and a request taken before it was seen low
-status-unit-bad: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad-count
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh bad-arm
+status-unit-bad:
+	UNIT_BUILD=$(UNIT)/status_bad tests/run_status_unit.sh bad
+	UNIT_BUILD=$(UNIT)/status_bad tests/run_status_unit.sh bad-count
+	UNIT_BUILD=$(UNIT)/status_bad tests/run_status_unit.sh bad-arm
 
-# The intake's unit test: the lane of every read against the round robin over the lanes
-# with a free slot, and its failure on four copies that each never take one place of it
-.PHONY: intake-unit intake-unit-bad
-intake-unit: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/intake_unit tests/run_intake_unit.sh
+# The lane of every read against the round robin over the lanes with a free slot, and
+# its failure on four copies that each never take one place of it
+intake-unit:
+	UNIT_BUILD=$(UNIT)/intake tests/run_intake_unit.sh
 
-intake-unit-bad: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/intake_unit_bad tests/run_intake_unit.sh bad
+intake-unit-bad:
+	UNIT_BUILD=$(UNIT)/intake_bad tests/run_intake_unit.sh bad
 
-# Pictures of the ECO's cells and rerouted nets on the engine, whole and in detail
-.PHONY: eco-picture
-eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def
-	python3 scripts/unit_picture.py engine $(ECO_ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
-	  --lane-lef $(LANE_VIEWS)/lane.lef --eco $(ECO_ENGINE)/eco_cells.txt --start-def $(ENGINE)/final/engine.def \
-	  --width 1030 --out runs/engine_eco.png --zoom-out runs/engine_eco_zoom.png
-
-# Four-state check of the patched engine: the RTL files that the patches change, and the
-# patched bench package with the identifier of release 1.2, stand in for the locked ones.
-# four-state-bad keeps the locked bench package, whose identifier is release 1.1's, and
-# passes only when the check fails on that mismatch.
-ECO_CHANGED_RTL = $(shell sed -n 's#^+++ b/\(rtl/[^ \t]*\).*#\1#p' $(ECO_PATCHES) | sort -u)
+# Four-state check of the engine, and its failure on a return FIFO whose grant history
+# has no reset, which must leave a control output unknown
+FOUR_STATE_BAD := build/verif/four_state_bad
 
 .PHONY: four-state four-state-bad
-four-state: $(ECO_SOURCES)/patched
-	tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL) tb/bench_pkg.sv)
+four-state:
+	tools/four_state.sh
 
-four-state-bad: $(ECO_SOURCES)/patched
-	@if FOUR_STATE_CACHE=build/verif/four_state_bad tools/four_state.sh $(addprefix $(ECO_SOURCES)/,$(ECO_CHANGED_RTL)); then \
-	  echo "four-state-bad: FAIL (the check passed with release 1.1's identifier)"; exit 1; \
-	else echo "four-state-bad: PASS (the check failed on the identifier)"; fi
-
-# Timing through the ECO's cells at the slow corner, on the start and on the ECO's layout,
-# each with its own extracted wires
-ECO_REPORT = $(call $(1),do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow ECO_REPORT_DB=$(CURDIR)/$(2) \
-  ECO_REPORT_SPEF=$(CURDIR)/$(3) ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO)/report_$(4).log 2>&1
-
-.PHONY: eco-report
-eco-report: $(ECO_ENGINE)/final/engine.gds
-	$(call ECO_REPORT,ENGINE_FLOW,$(ENGINE_RESULTS)/6_final.odb,$(ENGINE)/final/engine.spef,start)
-	$(call ECO_REPORT,RELEASE_FLOW,$(ECO_RESULTS)/6_final.odb,$(ECO_ENGINE)/final/engine.spef,eco)
-	grep -h -A3 -E "^ECO report|^Design:|^Through" $(ECO)/report_start.log $(ECO)/report_eco.log
+four-state-bad:
+	mkdir -p $(FOUR_STATE_BAD)/input
+	cp tests/cases/four_state_return_fifo.sv $(FOUR_STATE_BAD)/input/lane_return_fifo.sv
+	@if FOUR_STATE_CACHE=$(FOUR_STATE_BAD) tools/four_state.sh $(FOUR_STATE_BAD)/input/lane_return_fifo.sv; then \
+	  echo "four-state-bad: FAIL (the check passed a return FIFO without its reset)"; exit 1; fi
+	@if grep -q "unknown control output" $(FOUR_STATE_BAD)/four_state.log; then \
+	  echo "four-state-bad: PASS (the check failed on an unknown control output)"; \
+	else echo "four-state-bad: FAIL (the check failed, but not on an unknown control output)"; exit 1; fi

@@ -8,7 +8,7 @@ set lane_pin_groups {
   returns {
     ports {ret_valid ret_data[*] ret_tag[*] ret_ready}
     input {30 660}
-    output {15 480}
+    output {-15 480}
   }
   metadata {
     ports {meta_write meta_slot[*] meta_index[*] meta_qid meta_coarse[*] meta_release}

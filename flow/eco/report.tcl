@@ -7,30 +7,36 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 read_spef $::env(ECO_REPORT_SPEF)
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
-# Collect the cells of the ECO's list that this layout holds
+# Collect the cells of the ECO's list that this layout holds, where a list is given
+set block [ord::get_db_block]
 set cells {}
-set in [open $::env(ECO_RECORD)]
-while {[gets $in line] >= 0} {
-  lassign $line kind name
-  if {$kind in {added rewired resized} && [$block findInst $name] ne "NULL"} {
-    lappend cells $name
+if {[info exists ::env(ECO_RECORD)] && $::env(ECO_RECORD) ne ""} {
+  set in [open $::env(ECO_RECORD)]
+  while {[gets $in line] >= 0} {
+    lassign $line kind name
+    if {$kind in {added rewired resized} && [$block findInst $name] ne "NULL"} {
+      lappend cells $name
+    }
   }
+  close $in
+  puts "ECO report on $::env(ECO_REPORT_DB): [llength $cells] cells of the ECO's list are present"
+} else {
+  puts "ECO report on $::env(ECO_REPORT_DB): no ECO list, design and intake path only"
 }
-close $in
-puts "ECO report on $::env(ECO_REPORT_DB): [llength $cells] cells of the ECO's list are present"
 
 # Report the worst paths of the design and through those cells
 puts "Design:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-set pins [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
-puts "Through the ECO's cells:"
-report_checks -path_delay max -through $pins -format end -digits 1
-report_checks -path_delay min -through $pins -format end -digits 1
-report_checks -path_delay max -through $pins -fields {fanout cap slew} -digits 1
+if {[llength $cells]} {
+  set pins [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
+  puts "Through the ECO's cells:"
+  report_checks -path_delay max -through $pins -format end -digits 1
+  report_checks -path_delay min -through $pins -format end -digits 1
+  report_checks -path_delay max -through $pins -fields {fanout cap slew} -digits 1
+}
 
 # Report the intake path: the worst from the candidate head registers, whose coarse
 # distance, tag and valid feed the rejection, the pop and the issue stage

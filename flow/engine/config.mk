@@ -61,6 +61,20 @@ export SKIP_REPORT_METRICS = 1
 # spine's own 11 core-clock chains too, against 1,227 without.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/post_resize.tcl
+
+# Spare cell groups, inserted after global placement ahead of the stitch
+# Groups stand about 25 um apart where the logic is, and a cell more than 22 um from every
+# group in either axis gets a group near it, so that legalization and repair keep every
+# logic cell within 25 um of one. A grid cell with fewer logic cells than the least count
+# takes no group of its own.
+export SPARE_PITCH = 25
+export SPARE_REACH = 22
+export SPARE_LEAST_CELLS = 200
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+# Near the intake, threshold table and register file, the groups hold at least the
+# buffers and inverters that release 1.2's change took when made as an ECO
+export SPARE_INTAKE_BUFFERS = 34
+export SPARE_INTAKE_INVERTERS = 21
 export SCAN_CHAINS = clk 32 42 hclk 43 43
 export SCAN_FEEDS = clk 0 31 190
 export SCAN_BAND = 10.8

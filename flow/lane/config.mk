@@ -60,6 +60,16 @@ export SKIP_REPORT_METRICS = 1
 # Scan chains, stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/post_resize.tcl
+
+# Spare cell groups, inserted after global placement ahead of the stitch
+# Groups stand about 25 um apart where the logic is, and a cell more than 22 um from every
+# group in either axis gets a group near it, so that legalization and repair keep every
+# logic cell within 25 um of one. A grid cell with fewer logic cells than the least count
+# takes no group of its own.
+export SPARE_PITCH = 25
+export SPARE_REACH = 22
+export SPARE_LEAST_CELLS = 200
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
 export SCAN_CHAINS = clk 0 7
 export SCAN_BAND = 10.8
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
