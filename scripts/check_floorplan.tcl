@@ -55,6 +55,17 @@ if {$level ni {lane engine}} {
   finish
 }
 puts "Checking $level: $::env(CHECK_DB) with $::env(CHECK_CONFIG)"
+
+# Liberty for the tie cells' loads, where given
+if {[info exists ::env(CHECK_LIBS)]} {
+  foreach library $::env(CHECK_LIBS) {
+    if {![file readable $library]} {
+      result 0 "input $library is missing"
+      finish
+    }
+    read_liberty $library
+  }
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -407,6 +418,7 @@ set longest 0
 set broken {}
 set long {}
 set listing {}
+set chained [dict create]
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
   set step [next_in_chain [$bterm getNet]]
@@ -414,6 +426,7 @@ foreach bterm [$block getBTerms] {
   incr chains
   set length 0
   set clocks {}
+  set walked {}
   while {[lindex $step 0] in {flop block} && $length <= 2000} {
     if {[lindex $step 0] eq "block"} {
       lassign $step - inst pin
@@ -429,6 +442,7 @@ foreach bterm [$block getBTerms] {
     }
     set flop [lindex $step 1]
     incr length
+    lappend walked [$flop getName]
     lappend clocks [net_source [[$flop findITerm CLK] getNet]]
     set step [next_in_chain [[$flop findITerm QN] getNet]]
   }
@@ -438,6 +452,9 @@ foreach bterm [$block getBTerms] {
     lappend broken "scan_in\[$bit\]: $length flops on {$clocks} to {$step}"
   } else {
     lappend listing "$level scan_in\[$bit\] scan_out\[$bit\] $length"
+    foreach name $walked {
+      dict set chained $name $clocks
+    }
   }
   if {$length > $chain_most} {
     lappend long "scan_in\[$bit\]: $length"
@@ -456,5 +473,533 @@ if {[info exists ::env(CHECK_CHAINS_OUT)]} {
   puts $file [join $listing \n]
   close $file
 }
+
+# Spare cells, named spare_<group>_<region>_<role>
+# A region holds logic when at least as many cells of its units are placed there as earn a
+# grid cell its own group (SPARE_LEAST_CELLS, every cell where unset). The engine's foot
+# band is a region of its own, and the spine's regions are its units, the foot's port
+# registers among them.
+if {$level eq "lane"} {
+  set region_units {
+    input {^(u_fifo\.|[a-z0-9_]+_reg|reset\$)}
+    decode {^u_decode\.}
+    slice0 {^g_table\\?\[0\\?\]\.u_slice\.}
+    slice1 {^g_table\\?\[1\\?\]\.u_slice\.}
+    slice2 {^g_table\\?\[2\\?\]\.u_slice\.}
+    slice3 {^g_table\\?\[3\\?\]\.u_slice\.}
+    slice4 {^g_table\\?\[4\\?\]\.u_slice\.}
+    finish {^(u_finish|u_accumulate)\.}
+    control {^u_control\.}
+  }
+} else {
+  set region_units {
+    intake {^u_intake\.}
+    thresholds {^u_threshold_table\.}
+    loads {^u_query_load\.}
+    stages {^gen_stage\\?\[}
+    merge {^u_merge\.}
+    queue {^u_sorted_queue\.}
+    output {^u_output_buffer\.}
+    registers {^(u_registers|u_ahb_slave)\.}
+    ports {^u_foot\.}
+    reset {^(u_reset_sync\.|reset_core\$)}
+  }
+  set foot_top [tcl::mathfunc::min [$die yMax] {*}[lmap inst [dict values $lanes] {[$inst getBBox] yMin}]]
+}
+set level_regions [dict keys $region_units]
+if {$level eq "engine"} {
+  set level_regions [linsert $level_regions 0 foot]
+}
+set role_masters {
+  tiehi {^TIEHIx1_} tielo {^TIELOx1_} flop {^SDFHx1_ASAP7_75t_R$} hflop {^SDFHx1_ASAP7_75t_R$}
+  buf {^BUFx} inv {^INVx} nand2 {^NAND2x} nor2 {^NOR2x} nand3 {^NAND3x} nor3 {^NOR3x}
+  aoi22 {^AOI22x} oai22 {^OAI22x} ao {^AO[0-9]} oa {^OA[0-9]}
+}
+set role_pattern {^(tiehi|tielo|hflop|flop|buf|inv|nand2|nor2|nand3|nor3|aoi22|oai22|ao|oa)(?:_?[0-9]+)?$}
+proc kind_class {kind} {
+  switch $kind {
+    tiehi - tielo { return tie }
+    flop - hflop { return flop }
+    buf { return buffer }
+    inv { return inverter }
+    default { return logic }
+  }
+}
+
+# Collect the spares by group, and the placed cells around them
+set spares {}
+set groups [dict create]
+set misnamed {}
+set placed_cells 0
+set logic_cells {}
+set owner [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr placed_cells
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    lappend logic_cells $inst
+    dict for {region pattern} $region_units {
+      if {[regexp $pattern $name]} {
+        dict set owner $inst [list $name $region]
+        break
+      }
+    }
+    continue
+  }
+  lappend spares $inst
+  if {![regexp {^spare_([0-9]{2})_([a-z0-9]+)_(.+)$} $name -> number region role] ||
+      ![regexp $role_pattern $role -> kind] || $region ni $level_regions ||
+      ![regexp [dict get $role_masters $kind] [$master getName]]} {
+    lappend misnamed "$name ([$master getName])"
+    continue
+  }
+  dict lappend groups $number [list $inst $region $kind]
+}
+
+if {![llength $spares]} {
+  result 0 "spare cells placed (none found)"
+  finish
+}
+
+# Give unnamed logic the unit of the first named cell that it feeds
+# Synthesis names the registers alone, so a unit's gates are found through its nets.
+for {set pass 0} {$pass < 32} {incr pass} {
+  set found 0
+  foreach inst $logic_cells {
+    if {[dict exists $owner $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [dict exists $owner [$load getInst]]} {
+          dict set owner $inst [dict get $owner [$load getInst]]
+          incr found
+          break
+        }
+      }
+      if {[dict exists $owner $inst]} break
+    }
+  }
+  if {!$found} break
+}
+set unit_cells [dict create]
+foreach inst $logic_cells {
+  if {$level eq "engine" && [[$inst getBBox] yMax] <= $foot_top} {
+    dict lappend unit_cells foot $inst
+  } elseif {[dict exists $owner $inst]} {
+    dict lappend unit_cells [lindex [dict get $owner $inst] 1] $inst
+  }
+}
+puts [format "Spare cells: %d in %d groups, %.2f%% of %d placed cells" [llength $spares] [dict size $groups] \
+  [expr {100.0 * [llength $spares] / $placed_cells}] $placed_cells]
+
+# Group places, regions and kinds
+set centres [dict create]
+set group_regions [dict create]
+set split {}
+dict for {number members} $groups {
+  set x1 {}
+  foreach member $members {
+    lassign $member inst region kind
+    set box [$inst getBBox]
+    if {$x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+    dict set group_regions $number $region 1
+  }
+  dict set centres $number [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  if {[dict size [dict get $group_regions $number]] != 1} {
+    lappend split "$number: [dict keys [dict get $group_regions $number]]"
+  }
+}
+result [expr {![llength $misnamed] && ![llength $split]}] \
+  "spare names give group, region and a role that fits the cell ([llength $misnamed] misnamed: [lrange $misnamed 0 2], [llength $split] groups in two regions: [lrange $split 0 2])"
+
+# Groups by region
+set region_groups [dict create]
+dict for {number regions} $group_regions {
+  foreach region [dict keys $regions] {
+    dict lappend region_groups $region $number
+  }
+}
+set least [expr {[dict exists $settings SPARE_LEAST_CELLS] ? max(1, [dict get $settings SPARE_LEAST_CELLS]) : 1}]
+puts [format "  %-12s %7s %12s" region groups cells]
+set missing {}
+foreach region $level_regions {
+  set count [expr {[dict exists $region_groups $region] ? [llength [dict get $region_groups $region]] : 0}]
+  set cells [expr {[dict exists $unit_cells $region] ? [llength [dict get $unit_cells $region]] : 0}]
+  puts [format "  %-12s %7d %12d" $region $count $cells]
+  if {$cells >= $least && $count == 0} {
+    lappend missing "$region ($cells cells)"
+  }
+}
+set holding [expr {$least > 1 ? "of at least $least logic cells" : "with logic cells"}]
+result [expr {![llength $missing]}] "every region $holding has a spare group ([llength $missing] without: $missing)"
+
+# Reach: every logic cell within 25 um of a group's centre in each axis
+set reach [expr {round(25.0 * $dbu)}]
+set bins [dict create]
+dict for {number centre} $centres {
+  lassign $centre x y
+  dict lappend bins "[expr {$x / $reach}],[expr {$y / $reach}]" $centre
+}
+set far {}
+foreach inst $logic_cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column [expr {$x / $reach}]
+  set row [expr {$y / $reach}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach centre [dict get $bins $key] {
+        lassign $centre gx gy
+        if {abs($gx - $x) <= $reach && abs($gy - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {$near} break
+  }
+  if {!$near} {
+    lappend far [format "%s at %.1f %.1f" [$inst getName] [microns $x] [microns $y]]
+  }
+}
+result [expr {![llength $far]}] "[llength $logic_cells] logic cells within 25 um of a spare group in each axis ([llength $far] farther: [lrange $far 0 2])"
+
+# Capacity by kind
+# Release 1.2's change, made as an ECO, took 34 buffers, 21 inverters and 18 logic cells
+# around the intake, the threshold table and the register file.
+proc group_capacity {numbers} {
+  upvar #0 groups groups
+  set capacity [dict create buffer 0 inverter 0 logic 0 tie 0 flop 0]
+  foreach number $numbers {
+    foreach member [dict get $groups $number] {
+      dict incr capacity [kind_class [lindex $member 2]]
+    }
+  }
+  return $capacity
+}
+set total [group_capacity [dict keys $groups]]
+puts "Spare kinds: [join [lmap {class count} $total {string cat $class " " $count}] {, }]"
+if {$level eq "engine"} {
+  set intake_cells {}
+  foreach inst $logic_cells {
+    if {[dict exists $owner $inst] && [regexp {^(u_intake|u_threshold_table|u_registers)\.} [lindex [dict get $owner $inst] 0]]} {
+      set box [$inst getBBox]
+      lappend intake_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set intake_groups {}
+  dict for {number centre} $centres {
+    lassign $centre gx gy
+    foreach cell $intake_cells {
+      lassign $cell x y
+      if {abs($gx - $x) <= $reach && abs($gy - $y) <= $reach} {
+        lappend intake_groups $number
+        break
+      }
+    }
+  }
+  set near [group_capacity $intake_groups]
+  set short {}
+  foreach {class least} {buffer 34 inverter 21 logic 18} {
+    if {[dict get $near $class] < $least} {
+      lappend short "$class [dict get $near $class] < $least"
+    }
+  }
+  result [expr {[llength $intake_cells] && ![llength $short]}] [format \
+    "spares of the %d groups near the intake, thresholds and registers: %d buffers, %d inverters, %d logic (target 34, 21, 18)%s" \
+    [llength $intake_groups] [dict get $near buffer] [dict get $near inverter] [dict get $near logic] \
+    [expr {[llength $intake_cells] ? "" : ", no cells of those units found"}]]
+}
+
+# Keep-outs: macro halos, memory pin bands and the lanes' channels
+set keep_outs {}
+foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {![dict exists $settings $name]} {
+    result 0 "setting $name is missing, which the spare keep-outs need"
+    finish
+  }
+}
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keep_outs [list "halo of [$inst getName]" [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend keep_outs [list "pin band" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {$level eq "engine"} {
+  foreach {lower upper} {0 2 1 3} {
+    if {![dict exists $lanes $lower] || ![dict exists $lanes $upper]} continue
+    set low [[dict get $lanes $lower] getBBox]
+    set high [[dict get $lanes $upper] getBBox]
+    lappend keep_outs [list "channel of lanes $lower and $upper" [expr {max([$low xMin], [$high xMin])}] [$low yMax] \
+      [expr {min([$low xMax], [$high xMax])}] [$high yMin]]
+  }
+}
+set inside {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out what x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend inside "[$inst getName] in $what"
+      break
+    }
+  }
+}
+result [expr {![llength $inside]}] "spares clear of macro halos, pin bands and lane channels ([llength $inside] inside: [lrange $inside 0 2])"
+
+# Logic spares: inputs tied in their own group, outputs open
+set untied {}
+set driving {}
+dict for {number members} $groups {
+  set ties [list spare_${number}_high spare_${number}_low]
+  foreach member $members {
+    lassign $member inst region kind
+    if {[kind_class $kind] ni {buffer inverter logic}} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || [$net getName] ni $ties} {
+          lappend untied "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend driving "[$inst getName]/$pin on [$net getName]"
+      }
+    }
+  }
+}
+result [expr {![llength $untied]}] "spare logic inputs on their group's tie nets ([llength $untied] elsewhere: [lrange $untied 0 2])"
+result [expr {![llength $driving]}] "spare logic outputs on no net ([llength $driving] connected: [lrange $driving 0 2])"
+
+# Tie cells: one of each a group, on the group's nets, loads within the Liberty limit
+# The kit's TIEHIx1 and TIELOx1 SLVT cells take 46.08 fF. Without Liberty for every load,
+# the loads are counted instead, at most 17, as the largest input among the spare cells
+# (NOR3x2, 2.66 fF at the slow corner) allows.
+set tie_limit 46.08
+set count_limit 17
+set tie_faults {}
+set tie_nets {}
+set priced [sta::liberty_libraries_exist]
+dict for {number members} $groups {
+  foreach {kind pin suffix} {tiehi H high tielo L low} {
+    set cells [lmap member $members {expr {[lindex $member 2] eq $kind ? [lindex $member 0] : [continue]}}]
+    if {[llength $cells] != 1} {
+      lappend tie_faults "group $number has [llength $cells] $kind"
+      continue
+    }
+    set net [[[lindex $cells 0] findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare_${number}_$suffix"} {
+      lappend tie_faults "[[lindex $cells 0] getName] drives [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend tie_faults "[$net getName] reaches a port"
+    }
+    set loads 0
+    set load 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set cell [expr {$priced ? [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]] : "NULL"}]
+      set port [expr {$cell ni {NULL ""} ? [$cell find_liberty_port [[$iterm getMTerm] getName]] : "NULL"}]
+      if {$port in {NULL ""}} {
+        set priced 0
+      } else {
+        set load [expr {$load + [sta::liberty_port_property $port capacitance]}]
+      }
+    }
+    lappend tie_nets [list [$net getName] $loads $load]
+  }
+}
+set busiest [tcl::mathfunc::max 0 {*}[lmap entry $tie_nets {lindex $entry 1}]]
+set heaviest [tcl::mathfunc::max 0.0 {*}[lmap entry $tie_nets {lindex $entry 2}]]
+foreach entry $tie_nets {
+  lassign $entry name loads load
+  if {$priced && $load > $tie_limit} {
+    lappend tie_faults [format "%s %.2f fF" $name $load]
+  } elseif {!$priced && $loads > $count_limit} {
+    lappend tie_faults "$name $loads loads"
+  }
+}
+if {$priced} {
+  set measure [format "at most %d loads, %.2f fF (limit %.2f fF)" $busiest $heaviest $tie_limit]
+} else {
+  set measure [format "at most %d loads (limit %d without Liberty)" $busiest $count_limit]
+}
+result [expr {![llength $tie_faults]}] "spare tie cells drive their group's nets, $measure ([llength $tie_faults] faults: [lrange $tie_faults 0 2])"
+
+# Clock port behind a pin, back through buffers and inverters alone
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "no driver"
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return "[$driver getName] ([[$driver getMaster] getName])"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "no port"
+}
+
+# Pins that a net reaches forward through buffers and delay cells
+proc buffered_loads {net} {
+  set front [list $net]
+  set loads {}
+  for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "A" && [regexp {^(BUF|HB)} [$master getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {$pin eq "SI" && [string match SDF* [$master getName]]} {
+          lappend loads [list scan [$inst getName]/SI]
+        } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+          lappend loads [list scan [$inst getName]/$pin]
+        } else {
+          lappend loads [list logic [$inst getName]/$pin]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend loads [list [expr {[string match scan_out* [$bterm getName]] ? "scan" : "logic"}] [$bterm getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $loads
+}
+
+# Spare flops: data tied low, ungated clock of their domain, scan output to one scan input
+set flops {}
+set hclk_groups [dict create]
+dict for {number members} $groups {
+  foreach member $members {
+    lassign $member inst region kind
+    if {$kind in {flop hflop}} {
+      lappend flops [list $inst $number [expr {$kind eq "hflop" ? "hclk" : "clk"}]]
+      if {$kind eq "hflop"} {
+        dict incr hclk_groups $number
+      }
+    }
+  }
+}
+set data_off {}
+set clock_off {}
+set scan_off {}
+set unchained {}
+foreach flop $flops {
+  lassign $flop inst number port
+  set name [$inst getName]
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [$net getName] ne "spare_${number}_low"} {
+    lappend data_off "$name on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root ne $port} {
+    lappend clock_off "$name from $root"
+  }
+  set net [[$inst findITerm QN] getNet]
+  set loads [expr {$net eq "NULL" ? {} : [buffered_loads $net]}]
+  if {[llength $loads] != 1 || [lindex $loads 0 0] ne "scan"} {
+    lappend scan_off "$name to {[lrange [lmap load $loads {lindex $load 1}] 0 3]}"
+  }
+  if {![dict exists $chained $name] || [dict get $chained $name] ne $port} {
+    lappend unchained "$name on [expr {[dict exists $chained $name] ? "a chain of {[dict get $chained $name]}" : "no chain"}]"
+  }
+}
+set count [llength $flops]
+result [expr {$count && ![llength $data_off]}] "$count spare flops with D on their group's low net ([llength $data_off] elsewhere: [lrange $data_off 0 2])"
+result [expr {$count && ![llength $clock_off]}] "spare flops clocked from their domain's port through buffers and inverters ([llength $clock_off] otherwise: [lrange $clock_off 0 2])"
+result [expr {$count && ![llength $scan_off]}] "spare flops' QN reaching one scan input through buffers alone ([llength $scan_off] otherwise: [lrange $scan_off 0 2])"
+result [expr {$count && ![llength $unchained]}] "spare flops on a complete chain of their domain ([llength $unchained] not: [lrange $unchained 0 2])"
+
+# Spare flops on hclk: two to four in the engine, in the group beside the AHB slave
+set hclk [tcl::mathop::+ 0 {*}[dict values $hclk_groups]]
+if {$level eq "engine"} {
+  set beside 0
+  if {[dict size $hclk_groups] == 1} {
+    lassign [dict get $centres [lindex [dict keys $hclk_groups] 0]] gx gy
+    foreach inst $logic_cells {
+      if {![string match u_ahb_slave.* [$inst getName]]} continue
+      set box [$inst getBBox]
+      if {abs($gx - ([$box xMin] + [$box xMax]) / 2) <= $reach && abs($gy - ([$box yMin] + [$box yMax]) / 2) <= $reach} {
+        set beside 1
+        break
+      }
+    }
+  }
+  result [expr {$hclk >= 2 && $hclk <= 4 && $beside}] \
+    "$hclk hclk spare flops in groups {[dict keys $hclk_groups]}, one group within 25 um of u_ahb_slave (target 2 to 4)"
+} else {
+  result [expr {$hclk == 0}] "no hclk spare flops in the lane ($hclk found)"
+}
+
+# Thresholds, locks and placement status
+set off_vt {}
+set touchable {}
+set loose {}
+dict for {number members} $groups {
+  foreach member $members {
+    lassign $member inst region kind
+    if {[kind_class $kind] ne "flop"} {
+      if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        lappend off_vt "[$inst getName] ([[$inst getMaster] getName])"
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend touchable [$inst getName]
+      }
+    }
+  }
+}
+foreach inst $spares {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend loose "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+result [expr {![llength $off_vt] && ![llength $touchable]}] \
+  "logic and tie spares SLVT and do-not-touch ([llength $off_vt] other threshold: [lrange $off_vt 0 2], [llength $touchable] touchable: [lrange $touchable 0 2])"
+result [expr {![llength $loose]}] "spares fixed ([llength $loose] not: [lrange $loose 0 2])"
+
+# Share of the placed cells
+set share [expr {100.0 * [llength $spares] / $placed_cells}]
+result [expr {$share >= 0.5 && $share <= 2.0}] [format "spares %.2f%% of placed cells (target 0.5 to 2%%)" $share]
 
 finish

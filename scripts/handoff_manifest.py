@@ -11,10 +11,9 @@ import sys
 LEVELS = ("lane", "engine")
 CORNERS = ("slow", "typical", "fast")
 
-# Build folder and sign-off configuration of each level; the engine is the ECO's since
-# release 1.2
-FOLDERS = {"lane": "lane", "engine": os.path.join("eco", "engine")}
-RUNS = {"lane": "lane", "engine": "engine_eco"}
+# Build folder and sign-off configuration of each level
+FOLDERS = {"lane": "lane", "engine": "engine"}
+RUNS = {"lane": "lane", "engine": "engine"}
 
 
 def sha256(path):

@@ -221,7 +221,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master getType] eq "BLOCK" || [string match TAPCELL* [$master getName]]} continue
   set name [$inst getName]
-  if {[regexp {^hold[0-9]+$} $name]} {
+  if {[regexp {^spare_[0-9]{2}_} $name]} {
+    set kind spare
+  } elseif {[regexp {^hold[0-9]+$} $name]} {
     set kind hold
     dict incr hold_masters [$master getName]
   } elseif {[regexp {^(clkbuf|clkload|clkinv|cts)} $name]} {
@@ -240,7 +242,9 @@ set placed 0
 dict for {kind count} $kinds {
   incr placed $count
 }
-puts "Placed cells: $placed ([join [lmap {kind count} $kinds {string cat $kind " " $count}] {, }])"
+set spares [expr {[dict exists $kinds spare] ? [dict get $kinds spare] : 0}]
+puts [format "Placed cells: %d, %d of them spare (%.2f%%) (%s)" $placed $spares [expr {100.0 * $spares / $placed}] \
+  [join [lmap {kind count} $kinds {string cat $kind " " $count}] {, }]]
 puts [format "Placed cell area: %.1f um2" $cell_area]
 puts "Hold cells by master: $hold_masters"
 puts [format "Hold cells: %d of %d placed cells (%.1f%%), %.1f um2" $hold_cells $placed \

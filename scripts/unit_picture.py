@@ -60,6 +60,12 @@ DIM_EDGE_COLOUR = (180, 180, 180)
 DIM_TAP_COLOUR = (236, 236, 236)
 FRAME_COLOUR = (40, 40, 40)
 
+# Spare pictures
+SPARE = re.compile(r"spare_(\d{2})_")
+SPARE_COLOUR = (230, 0, 120)
+LANE_SPARE_COLOUR = (255, 120, 0)
+SPARE_MARGIN = 0.8
+
 COMPONENT = re.compile(r"\s*- (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 ROUTING_WORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
@@ -735,6 +741,156 @@ def draw_engine_eco(args, sizes):
         write_png(args.zoom_out, canvas.image, inputs)
 
 
+def spare_groups(components, sizes, place=lambda box: box):
+    # Box of each group's cells, by group number
+    boxes = {}
+    for name, macro, x, y, orient in components:
+        match = SPARE.match(name)
+        if match:
+            boxes.setdefault(match.group(1), []).append(place(cell_box(macro, x, y, orient, sizes)))
+    return {number: ((min(b[0] for b in cells), min(b[1] for b in cells), max(b[2] for b in cells),
+                      max(b[3] for b in cells)), len(cells)) for number, cells in boxes.items()}
+
+
+def draw_dimmed(canvas, components, sizes, spare_colour, place=lambda box: box):
+    # Dimmed cells and memories, spare cells on top
+    spares = []
+    for name, macro, x, y, orient in components:
+        if macro.startswith(("FILLER", "DECAP")):
+            continue
+        box = place(cell_box(macro, x, y, orient, sizes))
+        if SPARE.match(name):
+            spares.append(box)
+        elif is_memory(macro):
+            canvas.box(*box, MEMORY_COLOUR)
+        else:
+            canvas.box(*box, DIM_TAP_COLOUR if macro.startswith("TAPCELL") else DIM_COLOUR)
+    for box in spares:
+        canvas.box(*box, spare_colour)
+
+
+def outline_groups(canvas, groups, colour):
+    for (x0, y0, x1, y1), _ in groups.values():
+        box = (x0 - SPARE_MARGIN, y0 - SPARE_MARGIN, x1 + SPARE_MARGIN, y1 + SPARE_MARGIN)
+        canvas.outline(*box, (0, 0, 0), 4)
+        canvas.outline(*box, colour, 2)
+
+
+def number_groups(canvas, groups, colour):
+    # Write each number beside its box where no other number stands: above, below, left
+    # or right, since groups can lie side by side
+    height = canvas.image.shape[0]
+    width = canvas.pixel(canvas.die[2], canvas.die[1])[0]
+    taken = []
+    for number, ((x0, y0, x1, y1), _) in sorted(groups.items()):
+        left, top = canvas.pixel(x0 - SPARE_MARGIN, y1 + SPARE_MARGIN)
+        right, bottom = canvas.pixel(x1 + SPARE_MARGIN, y0 - SPARE_MARGIN)
+        size = (12 * len(number) + 2, 18)
+        spots = [(left, top - 20), (left, bottom + 4), (left - size[0] - 4, top), (right + 4, top)]
+        for x, y in spots + [spots[0]]:
+            x = min(max(x, 2), width - size[0])
+            y = min(max(y, 2), height - size[1])
+            if not any(x < tx + tw and tx < x + size[0] and y < ty + th and ty < y + size[1]
+                       for tx, ty, tw, th in taken):
+                break
+        taken.append((x, y, *size))
+        text(canvas.image, x + 2, y + 2, number, 2, (255, 255, 255), colour)
+
+
+def report_groups(level, groups):
+    cells = sum(count for _, count in groups.values())
+    print(f"{len(groups)} spare groups of the {level}, {cells} cells")
+    for number, ((x0, y0, x1, y1), count) in sorted(groups.items()):
+        print(f"  group {number}: {count} cells, x {x0:.2f} to {x1:.2f} um, y {y0:.2f} to {y1:.2f} um")
+    return cells
+
+
+def draw_lane_spares(args, sizes):
+    die, components, _, _ = read_def(args.def_file, False)
+    print(f"Read {len(components):,} components of the lane")
+    groups = spare_groups(components, sizes)
+    if not groups:
+        fail(f"no spare cells in {args.def_file}")
+    cells = report_groups("lane", groups)
+
+    canvas = Canvas(die, args.width, 470)
+    draw_dimmed(canvas, components, sizes, SPARE_COLOUR)
+    outline_groups(canvas, groups, SPARE_COLOUR)
+    canvas.outline(*die, (0, 0, 0))
+    canvas.finish()
+    number_groups(canvas, groups, SPARE_COLOUR)
+
+    others = sum(1 for name, macro, *_ in components if not SPARE.match(name)
+                 and not macro.startswith(("FILLER", "DECAP", "TAPCELL")) and not is_memory(macro))
+    entries = [(f"spare groups {len(groups)}, numbered", SPARE_COLOUR, True),
+               (f"spare cells {cells}", SPARE_COLOUR), (f"other cells {others:,}", DIM_COLOUR),
+               ("memories", MEMORY_COLOUR), ("tap cells", DIM_TAP_COLOUR)]
+    width, height = die[2] - die[0], die[3] - die[1]
+    legend(canvas, f"lane {width:.1f} x {height:.1f} um", entries)
+    write_png(args.out, canvas.image, args.def_file)
+
+
+def draw_engine_spares(args, sizes):
+    die, components, _, _ = read_def(args.def_file, False)
+    print(f"Read {len(components):,} components of the engine")
+    lane_die, lane_components, _, _ = read_def(args.lane_def, False)
+    print(f"Read {len(lane_components):,} components of the lane")
+    lane_size = (round(lane_die[2] - lane_die[0], 3), round(lane_die[3] - lane_die[1], 3))
+    if lane_size != sizes["lane"]:
+        fail(f"lane DEF outline {lane_die} differs from the lane LEF size {sizes['lane']}")
+    lanes = [c for c in components if c[1] == "lane"]
+    components = [c for c in components if c[1] != "lane"]
+    groups = spare_groups(components, sizes)
+    if not groups:
+        fail(f"no spare cells in {args.def_file}")
+    cells = report_groups("engine", groups)
+
+    canvas = Canvas(die, args.width, 520)
+    draw_dimmed(canvas, components, sizes, SPARE_COLOUR)
+
+    # Place the lane's cells in each instance, mirrored for MY (FN in DEF)
+    lane_width, lane_height = sizes["lane"]
+    lane_groups = 0
+    for name, _, x, y, orient in lanes:
+        if orient not in ("N", "FN"):
+            fail(f"{name} is placed {orient}, only N and FN are drawn")
+
+        def place(box, x=x, y=y, mirror=orient == "FN"):
+            x0, y0, x1, y1 = box
+            if mirror:
+                x0, x1 = lane_width - x1, lane_width - x0
+            return x + x0, y + y0, x + x1, y + y1
+
+        canvas.box(x, y, x + lane_width, y + lane_height, LANE_FILL)
+        draw_dimmed(canvas, lane_components, sizes, LANE_SPARE_COLOUR, place)
+        placed = spare_groups(lane_components, sizes, place)
+        outline_groups(canvas, placed, LANE_SPARE_COLOUR)
+        lane_groups += len(placed)
+        canvas.outline(x, y, x + lane_width, y + lane_height, (0, 0, 0), 0.6)
+    outline_groups(canvas, groups, SPARE_COLOUR)
+    canvas.outline(*die, (0, 0, 0))
+    canvas.finish()
+    number_groups(canvas, groups, SPARE_COLOUR)
+    print(f"{lane_groups} spare groups in {len(lanes)} lanes")
+
+    for name, _, x, y, orient in lanes:
+        left, top = canvas.pixel(x + lane_width / 2, y + lane_height / 2)
+        label = f"{name} {'MY' if orient == 'FN' else 'R0'}"
+        text(canvas.image, left - 9 * len(label), top - 10, label, 3, (0, 0, 0), (255, 255, 255))
+
+    others = sum(1 for name, macro, *_ in components if not SPARE.match(name)
+                 and not macro.startswith(("FILLER", "DECAP", "TAPCELL")))
+    entries = [(f"spare groups {len(groups)}, numbered", SPARE_COLOUR, True),
+               (f"spare cells {cells}", SPARE_COLOUR),
+               (f"lane spare groups {lane_groups}", LANE_SPARE_COLOUR, True),
+               (f"other cells {others:,}", DIM_COLOUR), ("lanes", LANE_FILL),
+               ("lane memories", MEMORY_COLOUR), ("tap cells", DIM_TAP_COLOUR)]
+    width, height = die[2] - die[0], die[3] - die[1]
+    legend(canvas, f"engine {width:.1f} x {height:.1f} um", entries,
+           ["lane groups are numbered", "in the lane picture"])
+    write_png(args.out, canvas.image, f"{args.def_file} and {args.lane_def}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a level's layout coloured by unit.")
     parser.add_argument("level", choices=["lane", "engine"])
@@ -748,6 +904,8 @@ def main():
     parser.add_argument("--zoom-out", help="a second picture of the ECO's cells and 20 um around")
     parser.add_argument("--zoom-scale", type=float, default=16,
                         help="pixels a micron in the second picture")
+    parser.add_argument("--spares", action="store_true",
+                        help="draw the spare groups, each boxed and numbered, on the dimmed layout")
     args = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
@@ -756,6 +914,8 @@ def main():
         fail("--eco is drawn for the engine only")
     if args.zoom_out and not args.eco:
         fail("--zoom-out needs --eco")
+    if args.spares and args.eco:
+        fail("--spares and --eco are separate pictures")
     lefs = [os.path.join(LEF_DIR, name) for name in KIT_LEFS]
     if args.level == "engine":
         if not (args.lane_lef and (args.lane_def or args.eco)):
@@ -764,6 +924,8 @@ def main():
     sizes, outputs = read_lefs(lefs)
     if args.eco:
         draw_engine_eco(args, sizes)
+    elif args.spares:
+        (draw_lane_spares if args.level == "lane" else draw_engine_spares)(args, sizes)
     else:
         (draw_lane if args.level == "lane" else draw_engine)(args, sizes, outputs)
 
