@@ -489,12 +489,12 @@ gds: lane-gds lane-views engine-gds
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-lane signoff-engine
-	$(MAKE) flat-timing lane-boundary check-floorplan check-totals scan-shift hold-census four-state four-state-bad
+	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-final check-totals intake-path scan-shift hold-census four-state four-state-bad
 
-signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS)
+signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS) $(HANDOFF)/lane_spares.txt
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS)
+signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS) $(HANDOFF)/engine_spares.txt
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 
@@ -673,6 +673,43 @@ intake-unit:
 
 intake-unit-bad:
 	UNIT_BUILD=$(UNIT)/intake_bad tests/run_intake_unit.sh bad
+
+# Unit tests of the lane's adder, return FIFO, metadata RAM and beat control, each with its
+# bad copies
+.PHONY: fp32-add-unit fp32-add-unit-bad return-fifo-unit return-fifo-unit-bad
+.PHONY: metadata-ram-unit metadata-ram-unit-bad lane-unit lane-unit-bad
+
+# Every sum of the FP32 adder against the model's, and its failure on two bad copies:
+# results of exponent 32 flushed to zero, and the leading one of a cancelled sum misplaced
+fp32-add-unit:
+	UNIT_BUILD=$(UNIT)/fp32_add tests/run_fp32_add_unit.sh
+
+fp32-add-unit-bad:
+	UNIT_BUILD=$(UNIT)/fp32_add_bad tests/run_fp32_add_unit.sh bad
+
+# The return FIFO's ready against the beats held and the grants since the last reset, and
+# its failure on a copy whose grant history a reset leaves shifting
+return-fifo-unit:
+	UNIT_BUILD=$(UNIT)/return_fifo tests/run_return_fifo_unit.sh
+
+return-fifo-unit-bad:
+	UNIT_BUILD=$(UNIT)/return_fifo_bad tests/run_return_fifo_unit.sh bad
+
+# A metadata read beside a write of the same entry returns the old word, and the check's
+# failure on a copy whose write port is clocked on the falling edge
+metadata-ram-unit:
+	UNIT_BUILD=$(UNIT)/metadata_ram tests/run_metadata_ram_unit.sh
+
+metadata-ram-unit-bad:
+	UNIT_BUILD=$(UNIT)/metadata_ram_bad tests/run_metadata_ram_unit.sh bad
+
+# The lane's finished records across resets of one to five cycles, and its failure on two
+# bad beat controls: a popped-beat flag that ignores the reset, and one that resets to 1
+lane-unit:
+	UNIT_BUILD=$(UNIT)/lane tests/run_lane_unit.sh
+
+lane-unit-bad:
+	UNIT_BUILD=$(UNIT)/lane_bad tests/run_lane_unit.sh bad
 
 # Four-state check of the engine, and its failure on a return FIFO whose grant history
 # has no reset, which must leave a control output unknown

@@ -22,6 +22,13 @@ NORMAL_RECORDS = 488
 ZERO_TABLE = 13
 EXTREME_TABLE = 14
 SMALL_TABLE = 15
+ALIGNED = 488
+OPPOSED = 489
+SUM_ONE = 490
+SUM_MINUS_TWO = 491
+SUM_THREE = 492
+CANCELLING = 493
+LARGE_SCALE = 494
 INDEX_LIMIT = 1 << 28
 PAUSE = 1
 MUST_REJECT = 2
@@ -102,6 +109,62 @@ def make_tables(generator):
     return tables
 
 
+def edge_records(records, tables):
+    """Records 488 to 494, whose sums against the extreme table sit at the edges of the
+    lane's steps. No random draw is made, so the other records and tables stay as they are.
+    """
+    values = rre_model.table_values(tables[EXTREME_TABLE])
+    places = [(beat, byte, digit) for beat in range(5) for byte in range(32) for digit in range(5)
+              if 160 * beat + 5 * byte + digit < rre_model.DIMENSIONS]
+    high = [place for place in places if values[place[0], place[1], place[2]] == 127]
+    low = [place for place in places if values[place[0], place[1], place[2]] == -128]
+
+    def with_digits(number, digits, scale, offset):
+        record = records[number]
+        for beat in range(5):
+            for byte in range(26 if beat == 4 else 32):
+                record[beat, byte] = rre_model.encode_digits([digits.get((beat, byte, i), 0) for i in range(5)])
+        record[4, 26:30] = [scale & 0xFF, scale >> 8, offset & 0xFF, offset >> 8]
+        assert rre_model.record_scalars(record) == (scale, offset)
+
+    def exact_sum(total):
+        # 127 x p + 128 x q = total with the fewest digits; p counts +127 terms, q +128 terms
+        best = None
+        for q in range(-len(low), len(low) + 1):
+            if (total - 128 * q) % 127 == 0:
+                p = (total - 128 * q) // 127
+                if abs(p) <= len(high) and (best is None or abs(p) + abs(q) < abs(best[0]) + abs(best[1])):
+                    best = (p, q)
+        p, q = best
+        digits = {place: 1 if p > 0 else -1 for place in high[:abs(p)]}
+        digits.update({place: -1 if q > 0 else 1 for place in low[:abs(q)]})
+        return digits
+
+    # Every digit with or against the sign of its table value, for partial sums beyond 2^15
+    # of either sign
+    aligned = {place: 1 for place in high}
+    aligned.update({place: -1 for place in low})
+    with_digits(ALIGNED, aligned, 0x3C03, 0x0000)
+    with_digits(OPPOSED, {place: -digit for place, digit in aligned.items()}, 0x3C03, 0x0000)
+
+    # Sums of 1 to 3, whose products have their leading one lowest
+    with_digits(SUM_ONE, exact_sum(1), 0x3C00, 0x0000)
+    with_digits(SUM_MINUS_TWO, exact_sum(-2), 0x3C00, 0x0000)
+    with_digits(SUM_THREE, exact_sum(3), 0x3C00, 0x0000)
+
+    # 65568 x (2047 / 4096) = 2^15 - 2^-7, so the offset -2^15 leaves a sum 22 places below
+    # its own leading one
+    with_digits(CANCELLING, exact_sum(65568), 0x37FF, 0xF800)
+
+    # Scale 4096, an exponent of 27
+    records[LARGE_SCALE, 4, 26:30] = [0x00, 0x6C, 0x00, 0x00]
+    for number, total in ((ALIGNED, sum(abs(int(values[p])) for p in places)),
+                          (OPPOSED, -sum(abs(int(values[p])) for p in places)),
+                          (SUM_ONE, 1), (SUM_MINUS_TWO, -2), (SUM_THREE, 3), (CANCELLING, 65568)):
+        assert rre_model.record_sum(records[number], tables[EXTREME_TABLE]) == total, number
+        assert not rre_model.digit_error(records[number])
+
+
 def beat_hex(row):
     return "".join(f"{int(byte):02x}" for byte in reversed(row))
 
@@ -119,6 +182,7 @@ class Run:
         self.batch_length = batch_length
         self.record_base = record_base
         self.thresholds = thresholds or [fp32.POSITIVE_INFINITY] * rre_model.SLOTS
+        self.setup_thresholds = None
         self.candidates = []
         self.queries = []
         self.used_indices = set()
@@ -144,6 +208,12 @@ class Run:
     def set_margin(self, margin):
         """MARGIN for the queries that follow, written while no query is live."""
         self.margin = margin
+
+    def set_threshold(self, slot, threshold):
+        """THRESHOLD[slot] for the queries that follow, written while no query is live."""
+        if self.setup_thresholds is None:
+            self.setup_thresholds = list(self.thresholds)
+        self.thresholds[slot] = threshold
 
     def valid_count(self):
         """Candidates with a valid tag so far, which the batch count counts."""
@@ -224,7 +294,7 @@ class Run:
     def write(self):
         self.check()
         setup = [self.setup_margin, self.batch_length, self.record_base & 0xFFFFFFFF, self.record_base >> 32,
-                 len(self.queries), len(self.candidates)] + list(self.thresholds)
+                 len(self.queries), len(self.candidates)] + list(self.setup_thresholds or self.thresholds)
         with open(OUTPUT / f"{self.name}_setup.hex", "w") as file:
             file.write(HEADER)
             file.writelines(f"{value:08x}\n" for value in setup)
@@ -310,6 +380,13 @@ def slot_reuse(records, tables):
     run.query(4, 4, run.uniform(0.1, 0.2, 60), run.normal_records(60))
     run.query(3, 6, run.uniform(0.4, 1.0, 80), run.normal_records(80), last=False)
     run.query(5, 5, run.uniform(0.4, 1.0, 30), run.normal_records(30))
+
+    # Queries on slots 7 and 8 are live together, so they hold both qids, and the next
+    # query on each slot loads other tables, which must wait for that slot's hand-off
+    run.query(7, 7, run.uniform(0.3, 0.9, 120), run.normal_records(120))
+    run.query(8, 8, run.uniform(0.3, 0.9, 200), run.normal_records(200))
+    run.query(7, 9, run.uniform(0.3, 0.9, 60), run.normal_records(60))
+    run.query(8, 10, run.uniform(0.3, 0.9, 60), run.normal_records(60))
     return run
 
 
@@ -366,6 +443,10 @@ def resets(records, tables):
     # Traffic after a core reset during an AHB write
     first_after_reset(0x7F800001)
     run.query(2, 2, run.uniform(0.5, 1.5, 50), run.normal_records(50))
+
+    # After a core reset of the idle engine, a first query whose six survivors leave the
+    # rest of the queue empty
+    run.query(3, 3, run.uniform(0.5, 1.5, 6), run.normal_records(6), segment_start=True)
     return run
 
 
@@ -456,6 +537,15 @@ def ties(records, tables):
     # One distance for every record, so the working threshold equals each new distance
     record = int(generator.integers(0, NORMAL_RECORDS))
     run.query(7, 8, [f32(0.6)] * 100, [record] * 100)
+
+    # Sums at the edges of the lane's steps, each record four times in a row so that every
+    # lane refines it: partial sums beyond 2^15 of either sign, products whose last fraction
+    # bit is set or whose leading one is at bit 10 or 11, a product one step of 2^-7 short
+    # of the offset, and a scale of 4096
+    edge = [ALIGNED, OPPOSED, SUM_ONE, SUM_MINUS_TWO]
+    run.query(8, EXTREME_TABLE, [0x00000000] * 16, [number for number in edge for _ in range(4)])
+    edge = [SUM_THREE, CANCELLING, LARGE_SCALE]
+    run.query(10, EXTREME_TABLE, [f32(1.0)] * 12, [number for number in edge for _ in range(4)])
     return run
 
 
@@ -536,6 +626,29 @@ def thresholds(records, tables):
     run.set_margin(fp32.NEGATIVE_INFINITY)
     nan_query(7, 7, 0x7F800001)
     nan_query(8, 8, 0xFFFFFFFF)
+
+    # With MARGIN 0 again, a negative threshold with bit 2 set, one step below a refined
+    # distance whose low bits are 011
+    run.set_margin(0)
+    record = next(number for number in range(NORMAL_RECORDS) if not run.correction(number, 9) >> 31)
+    correction = run.correction(record, 9)
+    coarse_far = f32(-1.0)
+    while fp32.add(coarse_far, correction) & 0x7 != 0x3:
+        coarse_far = coarse_far + 1
+    refined = fp32.add(coarse_far, correction)
+    assert refined >> 31 and fp32.order(coarse_far) < fp32.order(refined)
+    run.thresholds[9] = refined + 1
+    coarse_near = f32(-1.25)
+    assert fp32.order(fp32.add(coarse_near, correction)) < fp32.order(refined + 1)
+    run.query(9, 9, [coarse_far] * 10 + [coarse_near] * 6, [record] * 16)
+
+    # A threshold written to each slot in turn applies from the first candidate of the
+    # next query on it, so the two candidates above it that open the query get no read
+    for slot in range(rre_model.SLOTS):
+        threshold = 1.0 + slot / 8
+        run.set_threshold(slot, f32(threshold))
+        coarse = [f32(threshold + 0.5), f32(threshold + 0.25), f32(0.5), f32(0.75)]
+        run.query(slot, slot, coarse, run.normal_records(4), checks={2: MUST_READ, 3: MUST_READ})
     return run
 
 
@@ -681,6 +794,28 @@ class KeyMaker:
         raise RuntimeError("no usable low byte runs")
 
 
+def term_keys(maker, rising, falling):
+    """Sixteen ascending keys in which nibble rising steps up from 0 to 15 and nibble falling
+    down from 15 to 0. Each key first differs from the one before it in nibble rising, is
+    smaller in nibble falling and equal between them and above. The nibbles below falling
+    are drawn for each key, so that every key has an index of its own."""
+    for _ in range(1000):
+        mark = set(maker.taken)
+        base = [maker.draw(0, 15) for _ in range(KEY_NIBBLES)]
+        keys = []
+        for step in range(16):
+            nibbles = list(base)
+            nibbles[rising] = step
+            nibbles[falling] = 15 - step
+            for n in range(falling):
+                nibbles[n] = maker.draw(0, 15)
+            keys.append(maker.compose(nibbles))
+        if all(maker.usable(key) for key in keys):
+            return keys
+        maker.taken = mark
+    raise RuntimeError("no usable term keys")
+
+
 def key_query(run, slot, keys):
     """One query of table set 0 whose survivors enter the queue in the order given."""
     indices = [key & (INDEX_LIMIT - 1) for key in keys]
@@ -772,6 +907,13 @@ def queue_order(records, tables):
         keys = maker.ascending([(k + nibble) % KEY_NIBBLES for k in range(1, deepest)], nibble)
         key_query(run, 6 + nibble % 6, keys[::-1] + [maker.below(keys[0], nibble)])
 
+    # The last term of each four-part group of the compare: the passing key is larger in
+    # the group's third part, equal in its second and smaller in its first, so the key
+    # before it must stay in front. In level 1 the parts are nibbles, in level 2 the
+    # 16-bit groups.
+    for slot, (rising, falling) in enumerate([(2, 0), (6, 4), (10, 8), (8, 0)]):
+        key_query(run, slot, term_keys(maker, rising, falling))
+
     check_queue_meetings(run)
     return run
 
@@ -783,11 +925,70 @@ def full_lanes(records, tables):
     return run
 
 
+# Adder cases
+
+def adder_cases():
+    """Operand pairs and sums of the FP32 adder: results at every exponent, cancellations that
+    leave each count of leading zeros, sums around the flush to zero and the overflow, the
+    special values and random words."""
+    generator = np.random.default_rng(112)
+
+    def word(sign, exponent, fraction):
+        return sign << 31 | exponent << 23 | fraction
+
+    def fraction():
+        return int(generator.integers(0, 1 << 23))
+
+    pairs = []
+
+    # A sum near each exponent, from an operand up to 30 exponents away on either side
+    for exponent in range(1, 255):
+        for _ in range(4):
+            target = word(int(generator.integers(0, 2)), exponent, fraction())
+            other = min(max(exponent + int(generator.integers(-30, 31)), 1), 254)
+            b = word(int(generator.integers(0, 2)), other, fraction())
+            a = fp32.add(target, b ^ 0x80000000)
+            if fp32.is_nan(a) or (a >> 23) & 0xFF in (0, 0xFF):
+                continue
+            pairs.append((a, b))
+
+    # Cancellations: b is -a moved by 2^k units, at the same exponent and one below
+    for _ in range(6):
+        exponent = int(generator.integers(2, 254))
+        significand = (1 << 23) | fraction()
+        for k in range(24):
+            moved = significand - (1 << k)
+            if moved >= 1 << 23:
+                pairs.append((word(0, exponent, significand - (1 << 23)), word(1, exponent, moved - (1 << 23))))
+            pairs.append((word(1, exponent, significand - (1 << 23)), word(0, exponent - 1, fraction())))
+
+    # Sums around 2^-126, where a smaller rounded magnitude is flushed to zero
+    for a in (0x00800000, 0x00800001, 0x00C00000, 0x00FFFFFF, 0x01000000, 0x01000001, 0x01800000):
+        for b in (0x80800000, 0x80800001, 0x807FFFFF, 0x80C00000, 0x80FFFFFF, 0x81000000, 0x00800000):
+            pairs.append((a, b))
+            pairs.append((a ^ 0x80000000, b ^ 0x80000000))
+
+    # Overflow, zeros, subnormals, infinities, NaNs and large shifts
+    specials = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x7F7FFFFF, 0xFF7FFFFF, 0x7F000000,
+                0x7F800000, 0xFF800000, 0x7FC00000, 0xFF800001, 0x3F800000, 0xBF800000, 0x33800000, 0x0C000000]
+    pairs += [(a, b) for a in specials for b in specials]
+
+    # Random words of every kind
+    pairs += [(int(generator.integers(0, 1 << 32)), int(generator.integers(0, 1 << 32))) for _ in range(1500)]
+
+    with open(OUTPUT / "fp32_add.hex", "w") as file:
+        file.write(HEADER)
+        for a, b in pairs:
+            file.write(f"{a:08x}{b:08x}{fp32.add(a, b):08x}\n")
+    print(f"adder: {len(pairs)} sums")
+
+
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     generator = np.random.default_rng(2026)
     records = make_records(generator)
     tables = make_tables(generator)
+    edge_records(records, tables)
     with open(OUTPUT / "records.hex", "w") as file:
         file.write(HEADER)
         for record in records:
@@ -800,6 +1001,7 @@ def main():
     for build in (workload, query_changes, slot_reuse, loads, resets, backpressure, ties, ahb, thresholds,
                   full_lanes, queue_order):
         build(records, tables).write()
+    adder_cases()
 
 
 if __name__ == "__main__":

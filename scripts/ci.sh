@@ -39,6 +39,16 @@ step status-unit-bad make status-unit-bad
 step intake-unit make intake-unit
 step intake-unit-bad make intake-unit-bad
 
+# The unit tests of the lane's adder, return FIFO, metadata RAM and beat control, with their bad copies
+step fp32-add-unit make fp32-add-unit
+step fp32-add-unit-bad make fp32-add-unit-bad
+step return-fifo-unit make return-fifo-unit
+step return-fifo-unit-bad make return-fifo-unit-bad
+step metadata-ram-unit make metadata-ram-unit
+step metadata-ram-unit-bad make metadata-ram-unit-bad
+step lane-unit make lane-unit
+step lane-unit-bad make lane-unit-bad
+
 # The four-state check of the engine, and its failure on a return FIFO without its reset
 step four-state make four-state
 step four-state-bad make four-state-bad
