@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_ahb_max_wait_cycles,16
 engine,bench_load_lost_cycles,149
 engine,bench_refine_msps,848
-engine,cell_area_um2,7832.07
+engine,cell_area_um2,7921.55
 engine,core_area_um2,106429
 engine,die_area_um2,106622
 engine,excepted_endpoints,2312
 engine,exceptions,17
-engine,hold_slack_ns,0.003053
+engine,hold_slack_ns,0.003095
 engine,max_delays_ns,10.943
 engine,period_ns,0.943
-engine,power_mw,235.884
-engine,setup_slack_ns,0.060452
-engine,synth_cells,37100
-engine,timed_endpoints,60331
-engine,wire_length_um,698926
+engine,power_mw,236.221
+engine,setup_slack_ns,0.071439
+engine,synth_cells,37335
+engine,timed_endpoints,60483
+engine,wire_length_um,694443
 engine_eco,bench_ahb_max_wait_cycles,16
 engine_eco,bench_load_lost_cycles,149
 engine_eco,bench_refine_msps,848
@@ -34,15 +34,15 @@ engine_eco,wire_length_um,699890
 lane,bench_ahb_max_wait_cycles,16
 lane,bench_load_lost_cycles,149
 lane,bench_refine_msps,848
-lane,cell_area_um2,3128.98
+lane,cell_area_um2,3194.38
 lane,core_area_um2,20461.7
 lane,die_area_um2,20547.3
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.000698
+lane,hold_slack_ns,0.002856
 lane,period_ns,0.943
-lane,power_mw,53.305
-lane,setup_slack_ns,0.026504
+lane,power_mw,53.4725
+lane,setup_slack_ns,0.024484
 lane,synth_cells,18498
-lane,timed_endpoints,18332
-lane,wire_length_um,251414
+lane,timed_endpoints,18428
+lane,wire_length_um,255011

@@ -53,6 +53,10 @@ committed = "handoff/engine_*.lib"
 built = "$build/handoff/engine_*.lib"
 
 [[rebuilt]]
+committed = "handoff/engine_spares.txt"
+built = "$build/handoff/engine_spares.txt"
+
+[[rebuilt]]
 committed = "handoff/engine_pins.txt"
 built = "$build/handoff/engine_pins.txt"
 
