@@ -10,9 +10,13 @@ reading worked the changes of release 1.1 through the layouts that carried them 
 table-load clock gates, the lane's shorter tree and the engine's earlier arrival, the
 repair settings and the last hold repair. A fourth reading (ECO1) worked the change request
 of release 1.2, with the released specification, interface and the intake and register
-RTL, across operation, limits and budgets. The plan was fixed as the table shows, and each
-row names the testbench run (``+test=`` name) or the flow run that covers it. For the ECO1
-rows a run named with ``+test=`` is a run of the patched testbench.
+RTL, across operation, limits and budgets. A fifth reading (SP) worked the plan of release
+1.3, the base rebuilt from the RTL with spare cells, with the released repository, and
+recomputed its figures. The plan was fixed as the table shows, and each row names the
+testbench run (``+test=`` name) or the flow run that covers it. For the ECO1 rows a run
+named with ``+test=`` is a run of the patched testbench, and the make targets that they
+name (``eco-report``, ``eco-start-bad``, ``check-floorplan-eco``) are those of release
+1.2, which its commit keeps.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +306,76 @@ rows a run named with ``+test=`` is a run of the patched testbench.
        through one OR level. The intake path falls from +90.5 ps to +35.6 ps at the slow
        corner, and flat timing keeps +17.6 ps.
      - ``make eco-report``, ``make flat-timing``, ``runs/eco_1_2.rst``
+   * - SP-1
+     - The fold changes three locked RTL files, two locked bench files and 22 locked
+       stimulus files. With the old lock the landing that folds them fails the lock check,
+       and with a new lock and no fold the unfolded repository fails it.
+     - high
+     - The lock holds release 1.2's RTL from release 1.3 on, and the bench and stimulus
+       leave it. The first landing takes the RTL from the lock and folds the bench patch
+       into ``tb/``, ``model/`` and ``tests/``. Release 1.2's ECO configuration, patches and
+       start checksum leave the repository with the fold and stay in release 1.2's commit.
+     - ``signoff lock`` and the lock check of every sign-off run, CI's lock runs
+   * - SP-2
+     - Made with regular-threshold spares about 12.5 um off in each axis, release 1.2's
+       intake change would miss setup by about 10 ps; SLVT spares keep about +20 ps. SLVT
+       spares cost about one point of SLVT share and some leakage.
+     - medium
+     - Logic and tie spares are SLVT, at x2 or more where the kit has it, and count in the
+       SLVT share.
+     - ``make check-floorplan`` (SLVT spares), ``make check-totals``; the metal-only ECO
+       after release 1.3, not made yet
+   * - SP-3
+     - About 48 spare cells lie within reach of the intake, against the 71 that release
+       1.2's change took. Groups of two-input gates take more cells for the same cone, and
+       no step of the flow maps a change onto spares.
+     - medium
+     - The groups within 25 um of the intake, threshold table and register file hold at
+       least the change's 34 buffers, 21 inverters and 18 logic cells, checked by kind;
+       groups have NAND3, NOR3, AOI22, OAI22, the level's most used AND-OR and OR-AND kinds,
+       and buffers and inverters of x2 to x4. The specification derives the capacity
+       ("Spare cells"). The mapping step belongs to the metal-only ECO after 1.3.
+     - ``make check-floorplan`` (capacity near the intake) on the placed and final
+       layouts; the mapping step is open until that ECO
+   * - SP-4
+     - A fix that needs one more ``hclk`` state bit in the AHB slave cannot be made in metal:
+       a ``clk`` spare moved to ``hclk`` changes the frozen tree and puts two domains on one
+       chain.
+     - low
+     - Two spare flops on ``hclk`` in the group beside the AHB slave, on the ``hclk`` chain.
+     - ``make check-floorplan`` (flops on a chain of their domain), ``make scan-shift``
+   * - SP-5
+     - "No spare output drives a net" and "every spare input is tied" are false for
+       stitched spare flops, so a check written from them fails on every flop.
+     - low
+     - Spare logic (inputs tied, outputs open) and spare flops (clocked, stitched, D tied,
+       scan output to the next scan input only) are checked apart.
+     - ``make check-floorplan``, and ``make check-floorplan-spares-bad`` with an open input
+       and a group moved into a halo
+   * - SP-6
+     - One tie cell for each input, as the flow's tie repair makes them, about doubles the
+       spare count.
+     - low
+     - One high and one low tie cell for each group, shared by its inputs, within the
+       kit's capacitance limit.
+     - ``make check-floorplan`` (tie loads), sign-off ``electrical``
+   * - SP-7
+     - Counting spares apart from the placed cells understates the figure against about
+       112,000 by about 18%.
+     - low
+     - Placed cells are given with the spares included and the spare count beside them.
+     - ``make hold-census``
+   * - SP-8
+     - A spare map of the lane in its own frame is wrong for lanes 1 and 3, which are
+       placed MY.
+     - low
+     - The engine's map gives every lane instance's spares in engine coordinates.
+     - ``make handoff`` (``handoff/engine_spares.txt``), sign-off ``rebuilt``
+   * - SP-9
+     - The ID's version byte is a constant folded into the read multiplexer, so a version
+       change in metal needs spare logic on the read path.
+     - low
+     - No change: the RTL holds release 1.2's function, and a revision field of tie cells
+       would change it with no functional need. The metal-only ECO after 1.3 changes the
+       version with spares, which also tests the read path's reach.
+     - The metal-only ECO after release 1.3, not made yet

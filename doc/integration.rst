@@ -7,18 +7,18 @@ and registers are given in the specification (doc/specification.rst) and the int
 (doc/interface.rst). This guide gives what you need to place it, connect it, and close
 timing and power around it. Figures name the run that made them (``runs/``).
 
-This guide describes release 1.2, which is release 1.1's engine (layout E33) with one
-functional ECO (layout X4) and release 1.1's lane (L21). The ECO changes no port, pin,
-outline, placement of a release 1.1 cell or clock-tree cell, so the LEF, the pin-order file
-and the budget table are release 1.1's, and a floorplan built for 1.1 takes 1.2 as it is.
-What changes for software:
+This guide describes release 1.3, the engine (layout E36) and the lane (L24) rebuilt from
+the RTL with release 1.2's function and with spare cells at both levels. The outline, the
+pins and their order, the engine's port budgets and the register map are release 1.2's, so a
+floorplan built for 1.2 takes 1.3 as it is. The LEF, the Liberty views, the budget table
+and the spare maps are new files of this build. For software, release 1.3 behaves as
+release 1.2:
 
 * A candidate with tag 0 to 11 and a NaN coarse distance, of either sign, is rejected at
   intake without a read and counted in COUNT_REJECTED. Release 1.1 read such a candidate
   when its sign bit was set, which the host's default NaN ``0xFFC00000`` has.
 * STATUS[3] (``cand_nan``, RW1C) flags such a candidate. It read 0 in release 1.1.
-* ID reads ``0x52524502`` (release 1.1: ``0x52524501``). Software can tell the releases
-  apart by its low byte.
+* ID reads ``0x52524502`` in releases 1.2 and 1.3 (release 1.1: ``0x52524501``).
 
 Outline and placement
 =====================
@@ -55,16 +55,14 @@ budget counts from that mean arrival, and the engine's tree balances its registe
 the lanes' clock pins plus the lanes' own insertion delay. Your registers that drive or
 take the engine's ports must therefore be clocked at the engine's clock pin plus the
 engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
-The engine's mean arrivals in run E33 (release 1.1), counted from its clock pins, are
-74.1 ps earlier at the slow corner than in release 1.0 (494.2 ps, run E23). The ECO of
-release 1.2 keeps the clock tree, and the budget table of its build (X4) gives the same
-arrivals:
+The budget table of release 1.3's build (E36) gives these mean arrivals, counted from the
+engine's clock pins:
 
 ==========  ==========  ============  ==========
 Clock       Slow        Typical       Fast
 ==========  ==========  ============  ==========
-``clk``     420.1 ps    293.6 ps      222.2 ps
-``hclk``    190.0 ps    140.1 ps      111.2 ps
+``clk``     424.7 ps    303.7 ps      235.1 ps
+``hclk``    181.0 ps    134.4 ps      107.2 ps
 ==========  ==========  ============  ==========
 
 Your side of each path must fit in the rest of the period:
@@ -114,12 +112,45 @@ Scan and test mode
 Full scan over 44 chains, each in one clock domain. Chains 0 to 31 run through 190
 spine flops and then through the lanes (eight a lane, lane n on ``scan_in[8n+7:8n]``),
 chains 32 to 42 through the spine on ``clk``, and chain 43 through the spine's ``hclk``
-domain. The longest chain holds 675 flops. Release 1.2 adds no flop (the ECO reuses the
-``u_registers.status[3]`` flop of release 1.1), so the chains and their lengths are release
-1.1's. Hold ``test_mode`` high and ``scan_en`` high
+domain. The longest chain holds 681 flops (run E36). The spare flops are on the chains of
+their domain, two on ``hclk`` and the rest on ``clk``, so a change that takes one keeps the
+chain order. Hold ``test_mode`` high and ``scan_en`` high
 to shift. ``test_mode`` bypasses the core reset synchronizer and opens every clock gate.
 The chains invert, because the kit's scan flop has only an inverted output.
 ``make scan-shift`` shifts a pattern through every chain of both final netlists.
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells for a later change in the metal layers alone
+(specification, "Spare cells"). ``handoff/lane_spares.txt`` lists the lane's spares in
+the lane's own frame, and ``handoff/engine_spares.txt`` lists the engine's own spares and
+then every lane instance's spares in engine coordinates, named with the instance
+(``u_lane1/spare_03_decode_nand20``), since lanes 1 and 3 are placed MY. Each line gives
+the instance, its cell, the x and y of its lower-left corner in um and its orientation.
+``make handoff`` writes both from the final layouts, and each whole sign-off run compares
+them with the committed copies.
+
+A metal-only change takes spares as follows, with the cells' places left as they are:
+
+#. Pick the nearest free spare of each kind that the change needs from the map, within
+   the group's 25 um reach of the logic that it joins. A spare gate can stand for a
+   gate of another kind with its inputs tied (a NAND3 with one input high is a NAND2).
+#. Clear the spare's do-not-touch mark and that of its group's tie net in the database,
+   since the router refuses to move a pin of a marked net.
+#. Move each input that the change uses from the tie net to its new net, and connect the
+   output. Inputs that the change does not use stay on the tie net.
+#. For a spare flop, move D from the low tie net to the new logic and take QN, which is
+   the flop's only output, as the new state's inverted value. Leave CLK, SE, SI and the
+   QN connection to the next scan input as they are, so that the clock tree and the
+   chain order do not change. The flop's QN then also loads the new logic, and the chain
+   still shifts through it. A change in the AHB slave's state takes one of the two
+   ``hclk`` spare flops (``hflop0``, ``hflop1``) of the group beside the slave.
+#. Route the changed nets incrementally and run the hold rounds and the sign-off of the
+   ECO, with ``[frozen]`` keeping the placement and the clock tree.
+
+The step that maps a change's new cells onto free spares of the same function is not
+written yet. The next metal-only ECO adds it.
 
 Power
 =====
@@ -137,9 +168,8 @@ these. Measured drops and power are in the README's table of targets.
 Hand-off files
 ==============
 
-``make handoff`` builds both levels from a clean checkout (``make gds``), makes the ECO of
-release 1.2 on the engine (``make eco``), writes the views, and collects into
-``build/handoff/``, the engine's files from the ECO's layout:
+``make handoff`` builds both levels from a clean checkout (``make gds``), writes the views
+and the spare maps, and collects into ``build/handoff/``:
 
 ==============================================  ==================================================
 File                                            Contents
@@ -158,12 +188,13 @@ File                                            Contents
 ``lane_{func,shift}.sdc``                       after the clock tree
 ``budgets.txt``                                 the budget table
 ``engine_pins.txt``                             the pin-order file
+``lane_spares.txt``, ``engine_spares.txt``      the spare maps (see "Spare cells")
 ``MANIFEST``                                    every file with its size and SHA-256, the commit and
                                                 the verdicts of the sign-off runs that judged it
 ==============================================  ==================================================
 
-The small files (both LEFs, the six Liberty views, the budget table and the pin-order
-file) are also committed in ``handoff/``, as generated files, and each whole sign-off run
+The small files (both LEFs, the six Liberty views, the budget table, the pin-order file
+and the spare maps) are also committed in ``handoff/``, as generated files, and each whole sign-off run
 compares them with the fresh build. ``make handoff`` ends with its own check
 (``scripts/check_handoff.py``): every item present and non-empty, the pin-order file
 against the engine LEF, the budget table against the delays the timer reads from the
@@ -174,23 +205,25 @@ Known weaknesses and open items
 
 Open items, as ``tb/pending`` lists them:
 
-* Placed cells: 130,959 in the assembled engine of release 1.2 (X4 and four lanes of L21)
-  against the specification's about 112,000. Synthesis and scan stitching, with the ECO's
-  cone, give 110,778; repair cells (9,625, of which 3,865 in the engine), hold cells
-  (4,343), port buffers (4,566) and clock cells (1,647) add the rest.
-* Hold cells on the south-edge inputs: 1,497 for 1,185 inputs, 3.3% of the engine's
+* Placed cells: 133,159 in the assembled engine of release 1.3 (E36 and four lanes of L24)
+  against the specification's about 112,000, of which 1,876 are spare cells. Synthesis and
+  scan stitching give 110,930; repair cells (9,662, of which 3,810 in the engine), hold
+  cells (4,541), port buffers (4,569) and clock cells (1,581) add the rest.
+* Hold cells on the south-edge inputs: 1,696 for 1,213 inputs, 3.7% of the engine's
   cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
-  420.1 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
-* Mutants of review draws: 14 mutants of four further draws of the sign-off mutants
-  check survive the bench in modules that release 1.2 does not change, with no better
-  test yet (``runs/eco_1_2.rst``).
+  424.7 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
+* Mutants: in the draws of release 1.3, 11 mutants survive the engine bench. Eight are
+  caught by unit benches with bad copies of the same change, and three have no test,
+  because the interface leaves the values that they change undefined or the gate is
+  redundant (``runs/mutants.rst``).
 
 Known weaknesses:
 
-* The ECO's intake path, from the candidate head registers through the NaN test to the
-  in-flight counts, is the engine's worst setup path at +35.6 ps at the slow corner
-  (X4), against +90.5 ps in release 1.1 (``runs/eco_1_2.rst``). Flat timing of the
-  assembled engine keeps +17.6 ps, on paths that the ECO does not touch.
+* The step that maps a change onto free spares is not written, and no metal-only change
+  has been made on release 1.3 yet, so the spare plan is checked by its own rules (reach,
+  capacity, connections) and not by a change.
+* The spare flops' scan outputs may drive a hold buffer of the chain before the next scan
+  input, and a change that takes a flop's QN adds its load to that net.
 * STATUS[3] is set from the candidate buffer's outputs directly, where the other
   events are registered first, so it is set one cycle before COUNT_REJECTED counts the
   candidate. No access at the ports can see the difference.
@@ -209,7 +242,7 @@ Known weaknesses:
   rule set.
 * Surviving mutants are argued unobservable in ``runs/mutants.rst``, from the RTL and
   simulation, without a proof.
-* The sign-off command's proof of the lane against its RTL leaves 157 of 13,101 compare
+* The sign-off command's proof of the lane against its RTL leaves 157 of 13,136 compare
   points, sums of the lane slices, to 20,000 random cycles (``doc/release_notes.rst``).
 * The lane's DRC run checks sample windows of the lane, and the engine's run samples the
   lane instances again.

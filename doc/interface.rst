@@ -183,7 +183,7 @@ of them are in the core domain. Bits that a register does not list read 0 and ig
 ==============  ====================  ======  ============  ============================================================
 Offset          Name                  Access  Reset         Description
 ==============  ====================  ======  ============  ============================================================
-0x000           ID                    RO      0x52524502    Block identifier and version (0x52524501 in release 1.1).
+0x000           ID                    RO      0x52524502    Block identifier and version, the same in releases 1.2 and 1.3 (0x52524501 in release 1.1).
 0x004           QUEUE_DEPTH           RO      QUEUE_DEPTH   Survivors per query, the value of the ``QUEUE_DEPTH`` parameter (16 to 40).
 0x008           BATCH_LENGTH          RW      32            [7:0] candidates per batch. 0 turns the threshold update off.
 0x00C           MARGIN                RW      0x00000000    FP32 margin added to a query's working threshold at intake.
@@ -205,7 +205,7 @@ Bits     STATUS field      Set when
 [0]      cand_tag          A candidate with tag 12 to 15 was dropped.
 [1]      query_switch      A candidate with another tag ended the open query without ``cand_last``.
 [2]      load_invalid      A query load with slot 12 or above, beat 5 or above, or table 5 or above was dropped.
-[3]      cand_nan          A candidate with tag 0 to 11 and a NaN coarse distance was rejected (release 1.2; reads 0 in 1.1).
+[3]      cand_nan          A candidate with tag 0 to 11 and a NaN coarse distance was rejected (from release 1.2 on; reads 0 in 1.1).
 [7:4]    digit error       Lane 0 to 3 decoded a digit byte above 242 in the summed range.
 [11:8]   return tag error  Return bus 0 to 3 delivered a beat with a tag that was not expected.
 =======  ================  ==============================================================

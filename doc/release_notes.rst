@@ -2,6 +2,85 @@
 Weidena-RRE release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 is the next base, built from the RTL as a new tape-out is. Its function is
+release 1.2's: release 1.2's patch is now part of the RTL, which the lock holds, and its
+testbench, unit benches and stimulus are part of ``tb/``, ``model/`` and ``tests/``. Both
+levels are synthesized, placed, routed and signed off again, with spare cells, so that the
+next change can be made in the metal layers alone. Release 1.2 stays buildable from its
+own commit, which keeps its ECO's patches, start checksum and sign-off configuration.
+
+What changed since 1.2
+----------------------
+
+* The NaN test is synthesized with the rest of the intake. Its path from the candidate
+  head registers keeps +91.9 ps of setup slack at the slow corner (router, E36), against
+  +35.6 ps as an ECO in release 1.2 and +90.5 ps in release 1.1 (``make intake-path``).
+* Spare groups at both levels, inserted after global placement by
+  ``flow/common/spares.tcl`` (specification, "Spare cells"): 24 groups and 336 cells in
+  the lane, 37 groups and 532 cells in the engine, with 2 spare flops on ``hclk`` beside
+  the AHB slave. Every logic cell lies within 25 um of a group in each axis, and the
+  groups near the intake, threshold table and register file hold what release 1.2's
+  change took as an ECO, by kind (``runs/spares_1_3.rst``).
+* The floorplan and scan check covers the spares on the placed and the final layouts, and
+  fails on a copy with an open spare input and a group moved into a halo.
+* The hand-off gains a spare map of each level (``handoff/lane_spares.txt``,
+  ``handoff/engine_spares.txt``), which sign-off's rebuilt check compares.
+* The lane's returns output minimum is -15 ps (was 15 ps), derived again from the share
+  that release 1.3's layout measures. The lane holds ``ret_ready`` against it.
+* Better tests for the mutants that survived the sign-off and review draws of release 1.2
+  (``runs/mutants.rst``).
+* The four-state check's bad input is a return FIFO without the reset of its grant
+  history, now that there is no patched identifier to tell apart.
+* The floorplan and route stages follow the constraint files that they read, so a
+  budget change rebuilds them.
+
+======================================  ======================  ======================
+Figure                                  Release 1.2 (X4, L21)   Release 1.3 (E36, L24)
+======================================  ======================  ======================
+Intake path setup slack, slow (router)  +35.6 ps                +91.9 ps
+Engine setup and hold slack, sign-off   +39.9, +3.1 ps          +71.4, +3.1 ps
+Lane setup and hold slack, sign-off     +26.5, +0.7 ps          +24.5, +2.9 ps
+Flat timing, setup and hold             +17.6, +3.1 ps          +21.4, +3.1 ps
+Spare groups (cells), engine            none                    37 (532)
+Spare groups (cells), lane              none                    24 (336)
+Placed cells, assembled engine          130,959                 133,159 (1,876 spare)
+Engine placed cells                     45,887                  46,407
+Lane placed cells                       21,268                  21,688
+Hold cells, assembled engine            4,343                   4,541
+Hold cells on south-edge inputs         1,497 on 1,185          1,696 on 1,213
+Engine mean clock arrival, slow         420.1 ps                424.7 ps
+Lane mean clock arrival, slow           218.6 ps                226.7 ps
+SLVT share, lane and engine             10.0%, 6.8%             11.2%, 5.2%
+IR drop VDD, lane + engine              0.66% + 1.76%           0.66% + 1.76%
+IR drop VSS, lane + engine              0.74% + 1.24%           0.74% + 1.24%
+Lane power (estimate)                   53.3 mW                 53.5 mW
+Engine power with lanes (estimate)      235.9 mW                236.2 mW
+Scan chains, longest                    675 flops               681 flops
+======================================  ======================  ======================
+
+Release 1.2 figures are those of X4 and L21 with their release runs S-X2 and S-L15;
+release 1.3 figures those of E36 and L24, of the record runs S-L20 and S-E15 and of the
+project's own checks on them (``runs/spares_1_3.rst``, ``runs/release.rst``). The engine's
+worst setup path in sign-off is now in the threshold table's adder, so the intake path
+keeps at least +71.4 ps there, against +39.9 ps in release 1.2.
+
+Known weaknesses of 1.3
+-----------------------
+
+The known weaknesses of release 1.1 stand, and the open items are counted again on the
+layouts of release 1.3 (``tb/pending``). Those of release 1.2's ECO (its intake path, its
+tie cell) are gone with the ECO. These are new:
+
+* The step that maps a change onto free spares is not written, and no metal-only change
+  has been made on release 1.3 yet.
+* The spares share of the lane is 1.55%, above the plan's 1%, because the channels
+  between its SRAMs need groups of their own to keep the 25 um reach.
+* Hold cells move by several hundred between layouts whose inputs differ only in the
+  spares' places (``runs/spares_1_3.rst``).
+
 Release 1.2
 ===========
 

@@ -19,11 +19,14 @@ which holds the spine and four instances of the hardened partition ``lane``
 (``u_lane0`` to ``u_lane3``). The ports and registers are given in the interface
 specification (doc/interface.rst).
 
-This specification describes release 1.2. Release 1.2 is release 1.1 with one functional
-change, the rejection of NaN coarse distances at intake, made as an ECO on release 1.1's
-routed engine (see "Release 1.2 change" below). Where 1.2 differs, the text says what 1.1
-did. The RTL of release 1.1 is frozen, and a later change is a patch in ``eco/`` with a
-reason from a report, a review or a change request, which its run record gives.
+This specification describes release 1.3, the base for the next tape-out. Its function is
+release 1.2's: release 1.1 with the rejection of NaN coarse distances at intake, which
+release 1.2 made as an ECO on release 1.1's routed engine and which release 1.3 takes into
+the RTL and synthesizes with the rest (see "NaN rejection" below). Release 1.3 adds spare
+cells at both levels, so that the next change can be made in the metal layers alone (see
+"Spare cells" below). The RTL of release 1.3 is frozen, and a later functional change is a
+patch in ``eco/`` with a reason from a report, a review or a change request, which its run
+record gives.
 
 Data flow
 =========
@@ -341,8 +344,9 @@ lane has eight chains, which end at its own scan ports. In the engine each lane 
 starts with a segment of spine flops taken nearest that lane's pins, and the spine has
 eleven ``clk`` chains and one ``hclk`` chain of its own. The chains are stitched by location
 after global placement, and each flop's inverted output feeds the next, so a chain inverts
-at every flop. In the current layout a lane chain holds 482 lane flops after 190 spine
-flops (672 in all), and the spine's own ``clk`` chains hold 674 or 675 flops. Every clock gate is the kit's integrated clock gate behind a
+at every flop. In the layout of release 1.3 a lane chain holds 487 or 488 lane flops after
+190 spine flops (677 or 678 in all), the spine's own ``clk`` chains hold 681 flops and its
+``hclk`` chain 100 (runs L24 and E36), the spare flops included. Every clock gate is the kit's integrated clock gate behind a
 wrapper, with ``test_mode`` on its test-enable pin, so every gated register shifts in test.
 ``test_mode`` also bypasses the reset synchronizer, so the core reset follows ``rst_n``
 directly in test.
@@ -437,6 +441,116 @@ keep 1.2 um of spacing, which the wide-metal rule needs, and its bumps stand on 
 asks. The lane's run is fed at the 1,416 crossings of each net in the frame of the lower
 lanes; the upper lanes see the engine's M6 straps at another offset (5.2 um against
 4.1 um), so the lane's figure stands for the lower pair.
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a later change can be made in the metal
+layers alone. A group is a small set of cells placed together on legal sites. Its logic
+cells have every input tied and no output connected, and its two spare flops are clocked
+and stitched into a scan chain, so that a change that takes one touches neither the clock
+tree nor the chain order. Every spare instance is named ``spare_NN_REGION_ROLE``, where NN
+is the group's number on its level, REGION the floorplan region that the group serves and
+ROLE the cell's place in the group (``tiehi``, ``tielo``, ``flop0``, ``hflop0``, ``nand20``
+and so on). The group's tie nets are ``spare_NN_high`` and ``spare_NN_low``.
+
+Contents of a group
+-------------------
+
+================================  ==================================  =====================================
+Cells                             Kind                                Inputs tied to
+================================  ==================================  =====================================
+One buffer, one inverter          BUFx2 and INVx4, or BUFx4 and       low
+                                  INVx2 in alternate groups
+NAND2x2, NAND3x2, AOI22x1         two- and three-input NAND, AND-OR   low
+NOR2x2, NOR3x2, OAI22x1           two- and three-input NOR, OR-AND    high
+AO32x2                            the AND-OR kind that each level's   low
+                                  netlist uses most
+OA332x2                           the OR-AND kind that each level's   high
+                                  netlist uses most
+Two SDFHx1 (RVT)                  the design's own scan flop          D low, SI and QN in the chain
+TIEHIx1, TIELOx1                  one high and one low tie cell       none
+================================  ==================================  =====================================
+
+The logic and tie cells are SLVT, so that a spare on a path such as the intake's is not
+slower than the cell that it stands in for, and they count in the SLVT share. The
+AND-type inputs go low and the OR-type inputs high, so that every spare output rests at a
+known level. A tie cell carries at most 21 inputs, 22.6 fF of pins and wire in the
+engine (run E36) against its limit of 46.1 fF. The spare flops are RVT SDFHx1, the flop of
+about 93% of the engine's scan flops. The most used kinds are found by query from the
+netlist when the spares are inserted: AO32 (3,198 engine cells, 2,696 lane cells) and OA332
+(1,688 and 563) in release 1.3.
+
+Grid and regions
+----------------
+
+The grid covers the placeable rows of each region of the floorplan, cut into cells of
+about 25 um: in the engine the foot band (357.7 x 34.0 um, 14 grid cells of 25.5 x 34.0 um)
+and the spine between the lanes (40.7 x 263.5 um, 22 grid cells of 20.4 x 24.0 um), and
+in the lane its core (158.5 x 129.1 um, 30 grid cells of 26.4 x 25.8 um). A grid cell that
+holds at least 200 logic cells after global placement takes a group at the centre of its
+logic, moved to the nearest free stretch of rows, so the groups follow the data flow: the foot band's port registers and queue, the
+intake, threshold table and request path, the merge and the lane stages in the engine, and
+the input FIFO and decoders, the five slices and the finish logic in the lane. Each
+group is named after the unit that most of its grid cell's logic belongs to, or ``foot``
+in the engine's foot band, and a unit of at least 200 cells outside the foot band that
+leads no grid cell gets a group of its own in the grid cell where it has most cells
+(the lane's control unit). A logic cell that lies more than 22 um from every group in
+either axis then gets a group at the centre of such cells nearby, and so does a point of
+the placeable rows on a 2.7 um lattice, since repair and clock buffers are placed there
+later (the channel between tables 0 and 1 took two such buffers in run L23). The 22 um
+leave room for legalization and repair, so that every logic cell of the final layout
+lies within 25 um of a group in each axis.
+
+A group's cells fill about four rows of a 3.24 um window at the nearest free sites. Rows
+stop at the macros' halos and leave the channel between the lanes empty, and the
+soft band in front of each SRAM's pin edge is kept free for hold buffers, so no spare lies
+in a halo, a pin band or the channel.
+
+Capacity
+--------
+
+The plan asks for about 1% of each level's placed cells, and for enough cells near the
+intake, threshold table and register file to make release 1.2's change again in metal.
+That change took 71 cells as an ECO: 15 logic cells and a tie cell from the patch's cone, 34
+buffers (24 BUFx3, 5 BUFx2 and 5 BUFx6f) and 21 inverters (run X4). A metal-only change
+cannot resize a start cell either, so it needs the same buffers, and a spare gate may have
+to stand for a gate of another kind, so the logic bound is the cone's 18 cells.
+
+==============================  ======================  ======================
+Figure                          Lane                    Engine
+==============================  ======================  ======================
+Groups                          24 (19 dense, 1 unit,   37 (30 dense, 7 reach)
+                                4 reach)
+Spare cells                     336                     532
+Spare flops                     48 on ``clk``           74 on ``clk``, 2 on ``hclk``
+Share of the level's cells      1.55%                   1.15%
+==============================  ======================  ======================
+
+A group holds 12 usable cells and two tie cells, 14 in all. The share is above the plan's
+1% in the lane, because its channels between the SRAMs need groups of their own to keep
+the reach. In the engine, 22 groups lie within 22 um of a cell of the intake, threshold
+table or register file when the spares are inserted. Their base cells give 22 buffers, 22
+inverters and 176 logic cells, against 34, 21 and 18, so 12 more buffers (BUFx3, the kind
+that the ECO took most) go into those groups, one a group. The floorplan check counts the
+cells of the groups within 25 um of those units on the placed and the final layout, and
+fails if any kind falls short: on run E36 26 groups hold 38 buffers, 26 inverters and 208
+logic cells.
+
+The two ``hclk`` spare flops go into the group nearest the densest part of the AHB slave
+(group 05 in the foot band, run E36), on the ``hclk`` chain. Every other spare flop is on a ``clk`` chain of its level.
+
+Spare cells in the flow
+-----------------------
+
+The groups are inserted after global placement, ahead of the scan stitch, so the spare
+flops join the chains by location, and before clock tree synthesis, so they hang on the
+ungated clock of their region's tree. Every spare is placed on legal sites and fixed at
+once, and detailed placement legalizes the design around the groups. The logic and tie
+cells and the tie nets are marked do-not-touch, which keeps every repair, resize and buffer
+removal away from them. The spare flops are not marked, because the tree builder refuses
+a marked sink, and they keep their kind through the flow (the floorplan check looks at it).
+Fill cells take only free sites, so they leave the groups alone.
 
 Sizes and margins
 =================
@@ -658,8 +772,8 @@ with the square of its feed pitch. Feed points sized on the average would give t
 about 2.5%. The pitch has to shrink by the square root of 2.0 / 2.5 (0.89) over the SRAM
 rows, to about 35 um, or M8 and M9 must be widened there.
 
-Release 1.2 change
-==================
+NaN rejection
+=============
 
 The host marks a candidate that its floating-point unit could not score with that unit's
 default NaN, ``0xFFC00000``. Release 1.1 ordered a NaN with sign 1 below -infinity, so
@@ -668,8 +782,9 @@ canonical NaN with sign 0, was then dropped in its lane unless the working thres
 itself a NaN from ``0x7FC00000`` up. Release 1.2 rejects every NaN at intake (see "Order of
 FP32 values"), flags it in STATUS.cand_nan and reports version 2 in ID. Every other value,
 infinities and zeros included, is handled as in release 1.1, and the workload's rate does
-not change. The change is made as an ECO on release 1.1's routed engine, and the lane is
-not changed.
+not change. Release 1.2 made the change as an ECO on release 1.1's routed engine, with the
+lane unchanged. Release 1.3 synthesizes it with the rest of the intake, and the rest of
+this section gives the ECO's figures for reference.
 
 Logic that the change touches
 -----------------------------
@@ -721,4 +836,6 @@ The NaN test meets ``rejected`` through one OR level. On the ECO's layout the in
 from the candidate head registers to the in-flight counts, keeps +35.6 ps of setup slack at
 the slow corner, against +90.5 ps in release 1.1, and flat timing of the assembled engine
 keeps +17.6 ps on paths that the change does not touch (runs X4 and E33,
-``runs/eco_1_2.rst``).
+``runs/eco_1_2.rst``). Synthesized with the rest of the intake in release 1.3, the same
+path keeps +91.9 ps after routing (run E36), against the +35.6 ps of the ECO, because its
+cells are sized and placed with the path and no start cell is fixed.

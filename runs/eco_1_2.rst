@@ -90,6 +90,17 @@ cells_moved            0          none
 nets_rerouted          184        330
 =====================  =========  ====================
 
+The picture of X4 (``engine_eco.png``) draws the wires of the 166 nets of the ECO's record,
+which names every net on a pin of an added or rewired cell, while the frozen check counts
+the 184 nets whose wires or vias differ from those of E33. The two sets were compared net
+by net from the two final DEFs. Of the record's 166 nets, 116 were rerouted and 50 were
+not, because they stay on pins of rewired start cells that kept their nets (two of them
+clock leaves, three on the scan path). The other 68 rerouted nets are not in the record:
+5 lost a pin of the removed cell ``_56310_`` or of a rewired cell, and 63 are neighbours,
+two of them clock nets, that the ECO's detailed route moved aside within half a micron of
+the ECO's wires. The comparison of ``5_2_route_eco.def`` with the final DEF shows that
+neither hold round nor the fill changed a net.
+
 Timing at the slow corner, functional mode, router's timer on extracted wires:
 
 ================================  =======================  =======================
