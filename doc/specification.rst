@@ -703,7 +703,7 @@ sign-off in the lane's configuration.
 =====================  ===========================  ===============  ==============  ================  ==============
 Lane pin group         Ports                        Input share      Input budget    Output share      Output budget
 =====================  ===========================  ===============  ==============  ================  ==============
-Returns                ret_valid, ret_data,         49 to 576 ps     30 to 660 ps    32 to 403 ps      15 to 480 ps
+Returns                ret_valid, ret_data,         49 to 576 ps     30 to 660 ps    32 to 403 ps      -15 to 480 ps
                        ret_tag, ret_ready
 Metadata               meta_write, meta_slot,       43 to 404 ps     25 to 480 ps    0 to 326 ps       -20 to 410 ps
                        meta_index, meta_qid,
@@ -735,6 +735,26 @@ Live queries           39 to 189 ps     none
 Results and errors     none             -12 to 408 ps
 Reset and scan         39 to 410 ps     see below
 =====================  ===============  ===============
+
+Release 1.3's layouts measured them again (E36 with four lanes of L24, three corners):
+
+=====================  ===============  ===============
+Lane pin group         Input share      Output share
+=====================  ===============  ===============
+Returns                42 to 396 ps     32 to 288 ps
+Metadata               40 to 341 ps     23 to 247 ps
+Table load             40 to 220 ps     none
+Live queries           39 to 220 ps     none
+Results and errors     none             1 to 470 ps
+Reset and scan         36 to 494 ps     see below
+=====================  ===============  ===============
+
+One layout on the way to release 1.3 (E35) read a returns output share of 4.8 ps at the
+fast corner, under its budget of 15 ps. The only output of that group is ``ret_ready``,
+whose spine register was clocked 23 ps after the lane's mean arrival there, while the
+path met hold by 46.5 ps. The budget was derived again by the rule above from that
+smallest share: 4.8 - 15 = -10.2 ps, rounded out to -15 ps. The lane must therefore hold
+``ret_ready`` 15 ps past its mean arrival, and its own timing checks that.
 
 The table-load share grew by about 26 ps and has the least room. The gated stage
 registers are clocked within a few ps of the mean arrival, so the growth is in the data

@@ -100,6 +100,19 @@ S-L17  lane    sign-off   +26.5     0         +0.7       0         0      499   
 S-E14  engine  sign-off   +60.5     0         +3.1       0         0      2,347       45,817        235.9       6.8%   420.1           7,832 um2 of cells    PASS, --release on afdc77f, E33
 S-X3   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    FAIL rebuilt alone: views not built; X4
 S-X4   engine  sign-off   +39.9     0         +3.1       0         0      2,347       45,887        235.9       6.8%   420.1           7,838 um2 of cells    PASS, --release on afdc77f, X4
+L22    lane    route      +24.1     0         +3.1       n/a       n/a    848         21,968        n/a         n/a    219.4           n/a                   first spare groups, 23; control has none
+E34    engine  route      +57.9     0         +7.3       n/a       n/a    3,111       46,963        n/a         n/a    408.1           n/a                   first spare groups, 33; intake has none
+E34    engine  flat       +24.1     0         +2.9       n/a       n/a    3,111       46,963        n/a         n/a    408.1           n/a                   four lanes of L22
+L23    lane    route      +26.7     0         +3.2       n/a       n/a    416         21,581        n/a         n/a    n/a             n/a                   groups for units and rows, 27; 2 cells far
+E35    engine  route      +34.1     0         +6.3       n/a       n/a    3,675       47,672        n/a         n/a    433.2           n/a                   groups for units and rows, 38
+E35    engine  flat       +19.7     0         +3.1       n/a       n/a    3,675       47,672        n/a         n/a    433.2           n/a                   returns budget: FAIL 4.8 ps against 15
+L24    lane    route      +21.4     0         +2.8       0         0      553         21,688        n/a         11.2%  226.7           n/a                   anchors on free rows, returns -15 ps, 24
+E36    engine  route      +66.5     0         +5.5       0         0      2,329       46,407        n/a         5.2%   424.7           n/a                   anchors on free rows, 37 (release 1.3)
+E36    engine  flat       +21.4     0         +3.1       0         0      2,329       46,407        n/a         5.2%   424.7           n/a                   four lanes of L24
+S-L18  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --record, L24
+S-L19  lane    sign-off   n/a       n/a       n/a        n/a       n/a    n/a         n/a           n/a         n/a    n/a             n/a                   stopped after 2 s: make ran the lane again
+S-L20  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --record, L24 with its spare map
+S-E15  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --record, E36 with lanes of L24
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -119,13 +132,15 @@ Records
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
+* ``spares_1_3.rst``: runs L22 to L24 and E34 to E36, the spare cells of release 1.3, with
+  ``engine_spares.png`` and ``lane_spares.png``, which draw every group over the layouts.
 * ``eco_1_2.rst``: the ECO runs X1 to X4 of release 1.2 on release 1.1's engine (E33),
   with ``engine_eco.png`` and ``engine_eco_zoom.png``, which draw X4's added, rewired and
   removed cells and the wires of its nets.
 
-Pictures: ``engine_units.png`` shows the engine of release 1.2 (layout X4, release run
-S-X2) with the lanes of L21, and ``lane_units.png`` the lane of L21 (release runs S-L13
-and S-L15, ``runs/release.rst``). ``make pictures`` draws both from the final DEFs, without wires and fill cells, and with the
+Pictures: ``engine_units.png`` shows the engine of release 1.3 (layout E36, sign-off run
+S-E15) with the lanes of L24, and ``lane_units.png`` the lane of L24 (S-L20,
+``runs/release.rst``). ``make pictures`` draws both from the final DEFs, without wires and fill cells, and with the
 tap cells faint. Each cell is coloured by the unit in its instance name. Logic that
 synthesis left without a hierarchical name takes the unit it drives through its signal
 nets, or else the unit that drives it. Clock-tree, repair and port buffers are grey. The
