@@ -388,12 +388,13 @@ timing views, to avoid hold buffers on the buses between the spine and the lanes
 lane the SRAMs hang on the register tree: each SRAM clock pin gets a buffer of its own on
 the leaf of the nearest register, since a clock pin loads a leaf as much as its registers
 do. The balance costs hold cells at the south-edge inputs instead. With a mean clock
-arrival of 420.1 ps at the slow corner, 5% derates and a minimum input delay of 0, the
-engine's 1,185 south inputs that need them take 1,497 hold cells (run E33, review row
-R2-6), while the buses to the lanes take none.
+arrival of 424.7 ps at the slow corner, 5% derates and a minimum input delay of 0, the
+engine's 1,213 south inputs that need them take 1,696 hold cells (run E36, review row
+R2-6; 1,497 on 1,185 inputs in release 1.1's E33), while the buses to the lanes take none.
 
 The lane's tree is built from its three strongest clock buffers, at most 35 ps of skew,
-which gives a mean register arrival of 218.6 ps at the slow corner (run L21). The
+which gives a mean register arrival of 226.7 ps at the slow corner (run L24, 218.6 ps in
+release 1.1's L21). The
 engine's tree keeps the builder's own choice of buffers and 30 ps of skew, because the
 table-load registers of the lane stages sit behind clock gates and a tighter choice
 clocked them late enough to leave their lane pin-group budget (run E27). Those registers,

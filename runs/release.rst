@@ -1,6 +1,33 @@
 Release runs
 ============
 
+Release 1.3: S-L18, S-L19, S-L20, S-E15, S-L21 and S-E16
+--------------------------------------------------------
+
+Release 1.3 is rebuilt from the RTL with spare cells (lane L24, engine E36,
+``runs/spares_1_3.rst``). The record runs were made in the working folder:
+S-L18 (``make signoff-lane SIGNOFF_FLAGS=--record``) passed. S-L19 is the lane's run that
+``make signoff-engine`` started again, since the engine's target names the lane's run as a
+prerequisite; it was stopped after 2 seconds, which left the lane's report folder empty,
+so the engine's ``levels`` check would have found no lane verdict. S-L20 and S-E15 then
+ran in one ``make signoff-engine SIGNOFF_FLAGS=--record THREADS=14`` call (50 minutes for
+both), and both passed; S-L20 also compares the new spare map (``rebuilt``, 5 items).
+They renewed ``runs/signoff.csv`` (commit e3108e5).
+
+The release runs were made on a clean checkout of commit d0c407d in ``/var/cache``, with an
+empty build folder and an empty home folder, by these steps in order:
+
+#. ``make gds THREADS=14`` built both levels to GDS in 6.4 minutes. The final DEFs equal
+   those of L24 and E36 byte for byte (SHA-256 ``1d4a01ba...`` and ``f879c010...``).
+#. ``make handoff THREADS=14`` passed its 35 checks, and every file that ``handoff/``
+   holds equals the one just built.
+#. ``make signoff SIGNOFF_FLAGS=--release THREADS=14``: S-L21 (lane) and S-E16 (engine),
+   then the project's own checks on the same layouts.
+#. The bad inputs of the own checks, the unit tests with their bad copies, the testbench,
+   the generated test inputs, the lane's equivalence proof and the early runs.
+
+RELEASE_RESULTS
+
 Release 1.2: S-L14, S-X1, S-L15, S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4
 ---------------------------------------------------------------------------------
 
