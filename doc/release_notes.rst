@@ -5,7 +5,8 @@ Weidena-RRE release notes
 Release 1.3
 ===========
 
-Release 1.3 is the next base, built from the RTL as a new tape-out is. Its function is
+Release 1.3 is the next base, built from the RTL as a new tape-out is. It is commit d0c407d,
+signed off by S-L21 (lane) and S-E16 (engine). Its function is
 release 1.2's: release 1.2's patch is now part of the RTL, which the lock holds, and its
 testbench, unit benches and stimulus are part of ``tb/``, ``model/`` and ``tests/``. Both
 levels are synthesized, placed, routed and signed off again, with spare cells, so that the
@@ -62,8 +63,9 @@ Scan chains, longest                    675 flops               681 flops
 ======================================  ======================  ======================
 
 Release 1.2 figures are those of X4 and L21 with their release runs S-X2 and S-L15;
-release 1.3 figures those of E36 and L24, of the record runs S-L20 and S-E15 and of the
-project's own checks on them (``runs/spares_1_3.rst``, ``runs/release.rst``). The engine's
+release 1.3 figures those of E36 and L24, of the record runs S-L20 and S-E15, which the
+release runs S-L21 and S-E16 on commit d0c407d repeat, and of the project's own checks on
+them (``runs/spares_1_3.rst``, ``runs/release.rst``). The engine's
 worst setup path in sign-off is now in the threshold table's adder, so the intake path
 keeps at least +71.4 ps there, against +39.9 ps in release 1.2.
 

@@ -26,7 +26,55 @@ empty build folder and an empty home folder, by these steps in order:
 #. The bad inputs of the own checks, the unit tests with their bad copies, the testbench,
    the generated test inputs, the lane's equivalence proof and the early runs.
 
-RELEASE_RESULTS
+Both release runs give SIGNOFF PASS: S-L21 passes 29 checks and S-E16 30, with ``lock``
+not applicable on a checkout outside the project's folder (``signoff lock`` passes in the
+working folder), ``frozen`` (nothing frozen), ``antenna`` (the kit has no rules) and
+``faults`` (none listed) not applicable, and ``levels`` not applicable at the lane. Their
+``record`` checks pass (17 and 18 items), so every main figure lies within 2% of S-L20 and
+S-E15, and ``rebuilt`` compares 5 and 7 committed files, the spare maps among them::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS engine: 30 passed; not applicable: lock, frozen, antenna, faults
+
+=====================================  ===============  ===============
+Figure                                 Lane (S-L21)     Engine (S-E16)
+=====================================  ===============  ===============
+Setup slack, worst corner and mode     +24.5 ps         +71.4 ps
+Hold slack, worst corner and mode      +2.9 ps          +3.1 ps
+Placed cells, spares included          21,688           46,407
+Spare cells                            336              532
+Power (estimate)                       53.5 mW          236.2 mW with lanes
+IR drop, worst rail                    0.74%            1.76%
+Mutants caught (all, control)          29 of 30,        29 of 30,
+                                       18 of 20         18 of 20
+=====================================  ===============  ===============
+
+The own checks that ``make signoff`` runs after the two runs passed on the same layouts:
+flat timing (+21.4 ps setup, +3.1 ps hold, every lane pin-group share within its budget),
+the lane boundary at three corners, the floorplan, scan and spare checks of the placed and
+final layouts (46 and 40 items), the SLVT and IR totals, the intake path (+91.9 ps), the
+scan shift through all 54 chains, the hold census and the four-state check with its bad
+input. The mutants that the two runs leave alive are those of S-L20 and S-E15 (lane 13,
+93, 102; engine 12, 90, 108), each with its fate in ``runs/mutants.rst``.
+
+=========================================================  ==================
+Step                                                       Minutes
+=========================================================  ==================
+Both levels to GDS, lane views                             6.4
+Hand-off                                                   1.0
+S-L21, S-E16 and the own checks (``--release``, 14 cores)  40.4
+Bad inputs of the own checks                               1.0
+Unit tests, testbench, cases, equivalence, early runs      6.8
+Whole build and runs                                       55.5
+=========================================================  ==================
+
+What was not run on the release build: the review draws of the mutants check
+(``--seed`` 1 to 4), which ran in the working folder on the same RTL and testbench
+(``runs/mutants.rst``), and ``make census``.
 
 Release 1.2: S-L14, S-X1, S-L15, S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4
 ---------------------------------------------------------------------------------

@@ -113,6 +113,8 @@ S-L18  lane    sign-off   +24.5     0         +2.9       0         0      553   
 S-L19  lane    sign-off   n/a       n/a       n/a        n/a       n/a    n/a         n/a           n/a         n/a    n/a             n/a                   stopped after 2 s: make ran the lane again
 S-L20  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --record, L24 with its spare map
 S-E15  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --record, E36 with lanes of L24
+S-L21  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --release on d0c407d
+S-E16  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --release on d0c407d
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -128,7 +130,8 @@ Records
   E20 to E23.
 * ``release.rst``: the release builds and their runs, S-L9, S-E8, S-L10 and S-E9 of
   release 1.0, S-L12, S-E11, S-L13 and S-E12 of release 1.1, and S-L14, S-X1, S-L15,
-  S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4 of release 1.2.
+  S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4 of release 1.2, and S-L18 to S-L21,
+  S-E15 and S-E16 of release 1.3.
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
