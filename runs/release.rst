@@ -72,6 +72,9 @@ Unit tests, testbench, cases, equivalence, early runs      6.8
 Whole build and runs                                       55.5
 =========================================================  ==================
 
+A local CI run (``.ci/run`` on another clean checkout of commit 7dae53b, empty home folder)
+passed its 23 steps in 19 minutes, beside the last ten minutes of the release build.
+
 What was not run on the release build: the review draws of the mutants check
 (``--seed`` 1 to 4), which ran in the working folder on the same RTL and testbench
 (``runs/mutants.rst``), and ``make census``.
