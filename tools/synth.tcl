@@ -16,6 +16,14 @@ set_thread_count $::env(NUM_CORES)
 # Bar cells without a scan twin, and the scan cells themselves
 set_dont_use $::env(SYNTH_DONT_USE_CELLS)
 
+# For a metal-only change, map to the kinds of the layout's spare cells alone
+set only_kinds [expr {[info exists ::env(SYNTH_ONLY_CELLS)] ? $::env(SYNTH_ONLY_CELLS) : ""}]
+if {$only_kinds ne ""} {
+  set_dont_use *
+  unset_dont_use $only_kinds
+  puts "Cells limited to: $only_kinds"
+}
+
 # Keep every register, under its name and polarity
 set_register_policy keep
 set_keep_registers
@@ -41,6 +49,8 @@ report_cell_usage > $reports/synth_stat.txt
 write_netlist $results/1_2_yosys.v
 
 # Hold the SLVT share of the cells to the specification's 28%
+# A netlist limited to the spare kinds, which are SLVT, only feeds a metal-only change and is
+# never placed, so the share is reported and not held.
 set slvt 0
 set cells [get_cells *]
 foreach cell $cells {
@@ -50,7 +60,7 @@ foreach cell $cells {
 }
 set share [expr {100.0 * $slvt / [llength $cells]}]
 puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt [llength $cells] $share]
-if {$share > 28.0} {
+if {$share > 28.0 && $only_kinds eq ""} {
   puts "ERROR: SLVT share above 28%"
   exit 1
 }
