@@ -727,3 +727,168 @@ four-state-bad:
 	@if grep -q "unknown control output" $(FOUR_STATE_BAD)/four_state.log; then \
 	  echo "four-state-bad: PASS (the check failed on an unknown control output)"; \
 	else echo "four-state-bad: FAIL (the check failed, but not on an unknown control output)"; exit 1; fi
+
+# Metal-only change of release 1.4 on release 1.3's routed engine: the patches in eco/
+# are applied to a copy of the sources, the patched RTL is synthesized from the kinds of
+# the spare cells alone, and the change takes spare cells of the start layout
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_ENGINE := $(ECO)/engine
+ECO_RESULTS := $(ECO_ENGINE)/results/asap7/engine/base
+ECO_VIEWS := $(ECO_ENGINE)/views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ENGINE_RTL))
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+  WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
+  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(2)
+ECO_START_CHECK = scripts/check_eco_start.sh $(ENGINE)/final/engine.def eco/start.sha256
+
+# Kinds of the engine's spare cells, with the register and tie kinds that the patched
+# netlist keeps and the lanes it instantiates
+ECO_SPARE_KINDS := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx4_ASAP7_75t_SL \
+  NAND2x2_ASAP7_75t_SL NOR2x2_ASAP7_75t_SL NAND3x2_ASAP7_75t_SL NOR3x2_ASAP7_75t_SL AOI22x1_ASAP7_75t_SL \
+  OAI22x1_ASAP7_75t_SL AO32x2_ASAP7_75t_SL OA332x2_ASAP7_75t_SL
+ECO_SYNTH_KINDS := $(ECO_SPARE_KINDS) DFFHQN* TIEHI* TIELO* ICGx1_ASAP7_75t_R lane
+
+# Patched copy of the sources
+$(ECO)/sources.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/*.sh tests/*.f sim/*.sv) designs/engine.json FORCE
+	$(checksum)
+
+$(ECO_SOURCES)/patched: $(ECO)/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model sim tests designs $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/patched
+
+# Synthesis of the patched RTL with the engine's script and settings, limited to the
+# spare kinds
+$(ECO)/synth.sum: $(ECO_SOURCES)/patched $(ECO_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
+    $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
+	$(checksum)
+
+$(ECO)/synth/engine.v: $(ECO)/synth.sum
+	$(call ECO_FLOW,$(ECO)/synth,do-synthesis SYNTH_ONLY_CELLS="$(ECO_SYNTH_KINDS)")
+	cp $(ECO)/synth/results/asap7/engine/base/1_2_yosys.v $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/engine.v
+
+# The start must be release 1.3's final engine, byte for byte
+.PHONY: eco-start eco-start-bad
+eco-start: $(ENGINE)/final/engine.def
+	$(ECO_START_CHECK)
+
+# Show the start check failing on a final DEF with one component moved by a site
+eco-start-bad: $(ENGINE)/final/engine.def
+	mkdir -p $(ECO)
+	perl -pe 'if (!$$moved && s/ PLACED \( (\d+) / " PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' $< > $(ECO)/start_bad.def
+	! scripts/check_eco_start.sh $(ECO)/start_bad.def eco/start.sha256
+
+# Scan flops, chains and spare cells of the start, and the patched netlist with them
+$(ECO)/scan_map.txt: $(ENGINE_RESULTS)/6_final.odb flow/eco/scan_map.tcl
+	$(ECO_START_CHECK)
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/scan_map.tcl ECO_START_DB=$(CURDIR)/$< \
+	  ECO_SCAN_MAP=$(CURDIR)/$@) > $(ECO)/scan_map.log 2>&1
+
+$(ECO)/target.sum: $(ECO)/synth/engine.v $(ECO)/scan_map.txt flow/eco/target.tcl FORCE
+	$(checksum)
+
+$(ECO)/target.odb: $(ECO)/target.sum
+	$(call ECO_FLOW,$(ECO)/synth,do-script SCRIPT=$(CURDIR)/flow/eco/target.tcl ECO_SYNTH_NETLIST=$(CURDIR)/$(ECO)/synth/engine.v \
+	  ECO_SCAN_MAP=$(CURDIR)/$(ECO)/scan_map.txt ECO_TARGET_DB=$(CURDIR)/$@) > $(ECO)/target.log 2>&1
+
+$(ECO_RTL): $(ECO_SOURCES)/patched ;
+
+# The change on the routed start: the netlist update, the mapping onto spares and the
+# incremental route, then fill, the final report and the GDS as the engine's
+ECO_SPARE_REACH := 25
+ECO_RUN = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
+  ECO_START_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ECO_TARGET_DB=$(CURDIR)/$(ECO)/target.odb \
+  ECO_NETLIST_TCL=$(CURDIR)/tools/eco_netlist.tcl ECO_MAP_TCL=$(CURDIR)/tools/map_spares.tcl \
+  ECO_SPARE_KINDS="$(ECO_SPARE_KINDS)" ECO_SPARE_REACH=$(ECO_SPARE_REACH) $(1))
+
+$(ECO)/route.sum: $(ECO)/target.sum $(ENGINE)/final/engine.def flow/eco/eco.tcl tools/eco_netlist.tcl tools/map_spares.tcl \
+    $(ENGINE_SETTINGS) FORCE
+	$(checksum)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO)/route.sum $(ECO)/target.odb
+	$(ECO_START_CHECK)
+	rm -rf $(ECO_RESULTS) $(ECO_ENGINE)/logs $(ECO_ENGINE)/reports
+	mkdir -p $(ECO_RESULTS) $(ECO_ENGINE)/logs/asap7/engine/base
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(call ECO_RUN,ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco.log 2>&1
+	$(call ECO_FLOW,$(ECO_ENGINE),do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Show the mapping step failing where a kind has no free spare within reach: every NOR3
+# spare of the engine listed as taken by an earlier change
+.PHONY: eco-map-bad
+eco-map-bad: $(ECO)/target.odb
+	mkdir -p $(ECO)/map_bad/logs
+	if $(call ECO_RUN,ECO_RECORD=$(CURDIR)/$(ECO)/map_bad/eco_cells.txt ECO_SPARES_TAKEN=$(CURDIR)/tests/cases/eco_spares_taken_nor3.txt \
+	  RESULTS_DIR=$(CURDIR)/$(ECO)/map_bad REPORTS_DIR=$(CURDIR)/$(ECO)/map_bad) > $(ECO)/map_bad/eco.log 2>&1; then \
+	  echo "eco-map-bad: FAIL (the mapping step passed with every NOR3 spare taken)"; exit 1; fi
+	@grep -m 1 "MAP FAIL" $(ECO)/map_bad/eco.log
+	@grep -q "MAP FAIL: no free spare of kind NOR3" $(ECO)/map_bad/eco.log && \
+	  echo "eco-map-bad: PASS (the mapping step failed, naming the kind)"
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
+	$(call ECO_FLOW,$(ECO_ENGINE),do-finish)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(LANE)/final/lane.gds
+	$(call ECO_FLOW,$(ECO_ENGINE),do-gds)
+
+$(ECO_ENGINE)/final/engine.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_ENGINE)/final/engine.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_ENGINE)/final/engine.v
+	$(call ECO_FLOW,$(ECO_ENGINE),do-extract EXTRACT_DEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.def EXTRACT_SPEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.spef)
+	cp $< $@
+
+$(ECO_ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.v $(ECO_ENGINE)/final/engine.spef: $(ECO_ENGINE)/final/engine.gds ;
+
+.PHONY: eco eco-route
+eco-route: $(ECO_RESULTS)/5_route.odb
+eco: $(ECO_ENGINE)/final/engine.gds
+
+# Timing through the change's cells, and the intake path, one corner a session
+ECO_REPORT = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=$(1) \
+  ECO_REPORT_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.spef \
+  ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/report_$(1).log 2>&1
+
+.PHONY: eco-report
+eco-report: $(ECO_ENGINE)/final/engine.gds
+	$(call ECO_REPORT,slow)
+	$(call ECO_REPORT,fast)
+	grep -h -A12 -E "^Design:|^Through the ECO" $(ECO_ENGINE)/report_slow.log $(ECO_ENGINE)/report_fast.log | grep -v "^$$"
+
+# Design description of the ECO's engine, pointing at the patched copy
+$(ECO_SOURCES)/designs/engine_eco.json: $(ECO_SOURCES)/patched scripts/eco_design.py
+	python3 scripts/eco_design.py $(ECO_SOURCES)/designs/engine.json $(ECO_SOURCES) $@
+
+# Floorplan, scan and spare targets of the ECO's final engine: taken spares held to the
+# change's connections, free ones to release 1.3's rules, capacity from free spares
+.PHONY: check-floorplan-eco check-floorplan-eco-bad
+check-floorplan-eco: $(ECO_RESULTS)/6_final.odb check-floorplan-final-lane
+	CHECK_SPARES_TAKEN=$(ECO_ENGINE)/eco_cells.txt CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt \
+	  $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
+
+# Show the check failing on a copy with a taken spare's input put back on its tie net and
+# a free spare driving that input's old net: exactly those two items must fail
+check-floorplan-eco-bad: $(ECO_RESULTS)/6_final.odb check-floorplan-final-lane
+	@mkdir -p $(SPARES_BAD)
+	SPARES_BAD_DB=$< SPARES_BAD_TAKEN=$(ECO_ENGINE)/eco_cells.txt SPARES_BAD_OUT=$(SPARES_BAD)/eco_bad.odb \
+	  $(OPENROAD_EXE) -exit tests/cases/spares_bad_eco.tcl
+	CHECK_SPARES_TAKEN=$(ECO_ENGINE)/eco_cells.txt CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt \
+	  $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk) > $(SPARES_BAD)/eco_good.log 2>&1 || true
+	! CHECK_SPARES_TAKEN=$(ECO_ENGINE)/eco_cells.txt CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt \
+	  $(call CHECK_FLOORPLAN,engine,$(SPARES_BAD)/eco_bad.odb,flow/engine/config.mk) > $(SPARES_BAD)/eco_bad.log 2>&1
+	$(call FAIL_ITEMS,$(SPARES_BAD)/eco_good.log) > $(SPARES_BAD)/eco_good.items
+	$(call FAIL_ITEMS,$(SPARES_BAD)/eco_bad.log) | comm -13 $(SPARES_BAD)/eco_good.items - > $(SPARES_BAD)/eco_bad.items
+	grep -E "^FAIL|^[0-9]+ passed" $(SPARES_BAD)/eco_bad.log
+	test "$$(wc -l < $(SPARES_BAD)/eco_bad.items)" -eq 2
+	grep -q "^FAIL *taken spares with the change" $(SPARES_BAD)/eco_bad.items
+	grep -q "^FAIL spare logic outputs on no net" $(SPARES_BAD)/eco_bad.items

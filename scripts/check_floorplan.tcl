@@ -563,6 +563,28 @@ if {![llength $spares]} {
   finish
 }
 
+# Spares taken by a change, with the connections that it gives them, where a list is given
+# Taken spares are held to the change's connections, and free ones to the rules below.
+set taken [dict create]
+if {[info exists ::env(CHECK_SPARES_TAKEN)] && $::env(CHECK_SPARES_TAKEN) ne ""} {
+  set in [open $::env(CHECK_SPARES_TAKEN)]
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] eq "pins"} {
+      dict set taken [lindex $line 1] [lsort [lindex $line 2]]
+    }
+  }
+  close $in
+  if {![dict size $taken]} {
+    result 0 "spares taken by the change listed in $::env(CHECK_SPARES_TAKEN) (none found)"
+    finish
+  }
+  puts "Spares taken by the change: [dict size $taken] ($::env(CHECK_SPARES_TAKEN))"
+}
+proc is_taken {inst} {
+  upvar #0 taken taken
+  dict exists $taken [$inst getName]
+}
+
 # Give unnamed logic the unit of the first named cell that it feeds
 # Synthesis names the registers alone, so a unit's gates are found through its nets.
 for {set pass 0} {$pass < 32} {incr pass} {
@@ -677,7 +699,7 @@ foreach inst $logic_cells {
 }
 result [expr {![llength $far]}] "[llength $logic_cells] logic cells within 25 um of a spare group in each axis ([llength $far] farther: [lrange $far 0 2])"
 
-# Capacity by kind
+# Capacity by kind, free spares alone
 # Release 1.2's change, made as an ECO, took 34 buffers, 21 inverters and 18 logic cells
 # around the intake, the threshold table and the register file.
 proc group_capacity {numbers} {
@@ -685,7 +707,9 @@ proc group_capacity {numbers} {
   set capacity [dict create buffer 0 inverter 0 logic 0 tie 0 flop 0]
   foreach number $numbers {
     foreach member [dict get $groups $number] {
-      dict incr capacity [kind_class [lindex $member 2]]
+      if {![is_taken [lindex $member 0]]} {
+        dict incr capacity [kind_class [lindex $member 2]]
+      }
     }
   }
   return $capacity
@@ -773,7 +797,7 @@ dict for {number members} $groups {
   set ties [list spare_${number}_high spare_${number}_low]
   foreach member $members {
     lassign $member inst region kind
-    if {[kind_class $kind] ni {buffer inverter logic}} continue
+    if {[kind_class $kind] ni {buffer inverter logic} || [is_taken $inst]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
@@ -790,6 +814,38 @@ dict for {number members} $groups {
 }
 result [expr {![llength $untied]}] "spare logic inputs on their group's tie nets ([llength $untied] elsewhere: [lrange $untied 0 2])"
 result [expr {![llength $driving]}] "spare logic outputs on no net ([llength $driving] connected: [lrange $driving 0 2])"
+
+# Taken spares: the change's connections, every input off the tie nets but those that make
+# a larger function stand for a smaller one, and every output read
+if {[dict size $taken]} {
+  set differ {}
+  set idle {}
+  dict for {name pins} $taken {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend differ "$name missing"
+      continue
+    }
+    set now {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend now "[[$iterm getMTerm] getName]=[$net getName]"
+      if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend idle "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[lsort $now] ne $pins} {
+      lappend differ "$name has {[lsort $now]}, the change gives {$pins}"
+    }
+    set tied [lmap pin $pins {expr {[regexp {=spare_[0-9]+_(high|low)$} $pin] ? $pin : [continue]}}]
+    if {[string match SDF* [[$inst getMaster] getName]] ? [llength $tied] > 0 : [llength $tied] >= [llength $pins] - 1} {
+      lappend differ "$name keeps {$tied} on tie nets"
+    }
+  }
+  result [expr {![llength $differ] && ![llength $idle]}] \
+    "[dict size $taken] taken spares with the change's connections and read outputs ([llength $differ] differ: [lrange $differ 0 1], [llength $idle] unread: [lrange $idle 0 2])"
+}
 
 # Tie cells: one of each a group, on the group's nets, loads within the Liberty limit
 # The kit's TIEHIx1 and TIELOx1 SLVT cells take 46.08 fF. Without Liberty for every load,
@@ -908,6 +964,8 @@ proc buffered_loads {net} {
 }
 
 # Spare flops: data tied low, ungated clock of their domain, scan output to one scan input
+# A taken flop's data and readers are the change's, and its scan output still reaches one
+# scan input.
 set flops {}
 set hclk_groups [dict create]
 dict for {number members} $groups {
@@ -929,7 +987,7 @@ foreach flop $flops {
   lassign $flop inst number port
   set name [$inst getName]
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [$net getName] ne "spare_${number}_low"} {
+  if {![is_taken $inst] && ($net eq "NULL" || [$net getName] ne "spare_${number}_low")} {
     lappend data_off "$name on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
@@ -938,6 +996,9 @@ foreach flop $flops {
   }
   set net [[$inst findITerm QN] getNet]
   set loads [expr {$net eq "NULL" ? {} : [buffered_loads $net]}]
+  if {[is_taken $inst]} {
+    set loads [lmap load $loads {expr {[lindex $load 0] eq "scan" ? $load : [continue]}}]
+  }
   if {[llength $loads] != 1 || [lindex $loads 0 0] ne "scan"} {
     lappend scan_off "$name to {[lrange [lmap load $loads {lindex $load 1}] 0 3]}"
   }
@@ -946,7 +1007,8 @@ foreach flop $flops {
   }
 }
 set count [llength $flops]
-result [expr {$count && ![llength $data_off]}] "$count spare flops with D on their group's low net ([llength $data_off] elsewhere: [lrange $data_off 0 2])"
+set free_flops [llength [lmap flop $flops {expr {[is_taken [lindex $flop 0]] ? [continue] : 1}}]]
+result [expr {$count && ![llength $data_off]}] "$free_flops free spare flops with D on their group's low net ([llength $data_off] elsewhere: [lrange $data_off 0 2])"
 result [expr {$count && ![llength $clock_off]}] "spare flops clocked from their domain's port through buffers and inverters ([llength $clock_off] otherwise: [lrange $clock_off 0 2])"
 result [expr {$count && ![llength $scan_off]}] "spare flops' QN reaching one scan input through buffers alone ([llength $scan_off] otherwise: [lrange $scan_off 0 2])"
 result [expr {$count && ![llength $unchained]}] "spare flops on a complete chain of their domain ([llength $unchained] not: [lrange $unchained 0 2])"
@@ -983,7 +1045,7 @@ dict for {number members} $groups {
       if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         lappend off_vt "[$inst getName] ([[$inst getMaster] getName])"
       }
-      if {![$inst isDoNotTouch]} {
+      if {![$inst isDoNotTouch] && ![is_taken $inst]} {
         lappend touchable [$inst getName]
       }
     }

@@ -1,10 +1,11 @@
-# Functional ECO on the routed engine
+# Metal-only change on the routed engine
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -21,180 +22,130 @@ proc connections {inst} {
   return $words
 }
 
-# Note every start cell but fill, with its master and connections
-set start {}
-foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    continue
+# Pins of a net, a word each
+proc net_pins {net} {
+  set words {}
+  foreach iterm [$net getITerms] {
+    lappend words "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [connections $inst]]
+  foreach bterm [$net getBTerms] {
+    lappend words [$bterm getName]
+  }
+  lsort $words
 }
-puts "Start cells without fill: [dict size $start]"
 
-# Take in the patched netlist
+# Note every start cell with its kind, connections and place, and every net's pins
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [connections $inst] [$inst getLocation] [$inst getOrient]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+puts "Start: [dict size $start] cells, [dict size $start_nets] nets"
+
+# Spares that an earlier change took, if a list is given
+set taken_before [dict create]
+if {[info exists ::env(ECO_SPARES_TAKEN)] && $::env(ECO_SPARES_TAKEN) ne ""} {
+  set in [open $::env(ECO_SPARES_TAKEN)]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    dict set taken_before [lindex $line 0] 1
+  }
+  close $in
+  puts "Spares taken before: [dict size $taken_before] ($::env(ECO_SPARES_TAKEN))"
+}
+set spare_reach [expr {round($::env(ECO_SPARE_REACH) * $dbu)}]
+
+# Take in the patched netlist, the update's own gates held to the spare kinds
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+set_dont_use [get_lib_cells *]
+unset_dont_use [get_lib_cells $::env(ECO_SPARE_KINDS)]
 source $::env(ECO_NETLIST_TCL)
 
-# Sort the cells against the start: added, removed, resized and rewired
-proc sort_cells {} {
-  upvar #0 block block start start
-  set sorted [dict create added {} removed {} resized {} rewired {}]
-  set now {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master]} {
-      continue
-    }
-    dict set now $name 1
-    if {![dict exists $start $name]} {
-      dict lappend sorted added $inst
-      continue
-    }
-    lassign [dict get $start $name] start_master start_connections
-    if {$master ne $start_master} {
-      dict lappend sorted resized $inst
-    } elseif {[connections $inst] ne $start_connections} {
-      dict lappend sorted rewired $inst
-    }
-  }
-  foreach name [dict keys $start] {
-    if {![dict exists $now $name]} {
-      dict lappend sorted removed $name
-    }
-  }
-  puts "ECO cells: [llength [dict get $sorted added]] added, [llength [dict get $sorted removed]] removed,\
-    [llength [dict get $sorted resized]] resized, [llength [dict get $sorted rewired]] rewired"
-  return $sorted
-}
-set sorted [sort_cells]
-set added [dict get $sorted added]
+# Hand each new cell's connections to a spare
+source $::env(ECO_MAP_TCL)
 
-# Clear fill where each new cell lands, within a micron of its place
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
-set boxes {}
-foreach inst $added {
-  set bbox [$inst getBBox]
-  lappend boxes [list [expr {[$bbox xMin] - $reach}] [expr {[$bbox yMin] - $reach}] \
-    [expr {[$bbox xMax] + $reach}] [expr {[$bbox yMax] + $reach}]]
-}
-set cleared 0
+# Hold the layout to the start: no cell added, removed, resized or moved
+set faults {}
+set now [dict create]
+set rewired {}
 foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  dict set now $name 1
+  if {![dict exists $start $name]} {
+    lappend faults "added $name"
     continue
   }
-  set bbox [$inst getBBox]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr cleared
-      break
-    }
+  lassign [dict get $start $name] master connections location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend faults "resized $name"
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend faults "moved $name"
+  }
+  if {[connections $inst] ne $connections} {
+    lappend rewired $inst
   }
 }
-puts "Fill cells cleared for the new cells: $cleared"
-
-# Place the new cells near their readers, every start cell and fill cell locked until the
-# ECO's repair is done
-set new_cells {}
-foreach inst $added {
-  dict set new_cells [$inst getName] 1
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+foreach name [dict keys $start] {
+  if {![dict exists $now $name]} {
+    lappend faults "removed $name"
   }
 }
-detailed_placement
-
-# Nets of the ECO: those of new cells and of rewired or resized pins
-proc eco_nets {sorted} {
-  set nets {}
-  foreach inst [concat [dict get $sorted added] [dict get $sorted resized] [dict get $sorted rewired]] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
+if {[llength $faults]} {
+  error "ECO FAIL: the change is not metal-only: [lrange $faults 0 19]"
 }
-set nets [eco_nets $sorted]
-puts "ECO nets: [dict size $nets]"
+puts "Cells added, removed, resized and moved: 0; cells with other connections: [llength $rewired]"
 
-# Route the ECO's nets globally
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-# Repair on the ECO's nets and new cells only, every start cell and other net held
-# Rewired start cells are held too, because a resized start cell may move, and the layout
-# keeps every start cell where it was.
-set eco_cells {}
-foreach inst $added {
-  dict set eco_cells [$inst getName] 1
-}
-set held_nets 0
+# Nets whose pins changed lose their wires and are routed again
+set changed {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-    $net setDoNotTouch 1
-    incr held_nets
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    lappend changed $net
   }
 }
-set held_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $eco_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held_cells
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Held for repair: $held_nets nets, $held_cells cells"
-puts "Before the ECO's repair:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-detailed_placement
+puts "Nets with other pins: [llength $changed]"
 global_route -end_incremental
 
-# Free the start cells, which stayed locked through repair, since its legalizer would
-# otherwise shift them aside for new buffers
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-estimate_parasitics -global_routing
-puts "After the ECO's repair:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Write the list of the ECO's cells and nets
-set sorted [sort_cells]
+# Write the record: spares taken, rewired cells, nets with other pins
 set record [open $::env(ECO_RECORD) w]
-foreach kind {added resized rewired} {
-  foreach inst [dict get $sorted $kind] {
-    puts $record [list $kind [$inst getName] [[$inst getMaster] getName]]
+puts $record "# taken: spare group master stands_for x_um y_um cone_cell cone_master"
+puts $record "# pins: spare {pin=net ...} as the change leaves it"
+foreach row $table {
+  puts $record [concat taken $row]
+}
+foreach row $table {
+  puts $record [list pins [lindex $row 0] [connections [$block findInst [lindex $row 0]]]]
+}
+foreach inst $rewired {
+  if {![string match spare_* [$inst getName]]} {
+    puts $record [list rewired [$inst getName] [[$inst getMaster] getName]]
   }
 }
-foreach name [dict get $sorted removed] {
-  puts $record [list removed $name [lindex [dict get $start $name] 0]]
-}
-foreach name [dict keys [eco_nets $sorted]] {
-  puts $record [list net $name]
+foreach net $changed {
+  puts $record [list net [$net getName]]
 }
 close $record
 
 # Route in detail and save
 file mkdir $::env(REPORTS_DIR) $::env(RESULTS_DIR)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
-write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
+write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -15,7 +15,7 @@ if {[info exists ::env(ECO_RECORD)] && $::env(ECO_RECORD) ne ""} {
   set in [open $::env(ECO_RECORD)]
   while {[gets $in line] >= 0} {
     lassign $line kind name
-    if {$kind in {added rewired resized} && [$block findInst $name] ne "NULL"} {
+    if {$kind in {added rewired resized taken} && [$block findInst $name] ne "NULL"} {
       lappend cells $name
     }
   }

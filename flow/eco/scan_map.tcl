@@ -1,4 +1,4 @@
-# Scan connections of the start layout
+# Scan connections and spare cells of the start layout
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
@@ -57,10 +57,32 @@ foreach inst [$block getInsts] {
   puts $out [list flop [$inst getName] [$master getName] {*}[net_source [$si getNet]]]
   incr flops
 }
+
+# Write each spare cell with its pins on the group's tie nets, and each spare flop's clock
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set ties {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+      lappend ties [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  puts $out [list spare [$inst getName] [[$inst getMaster] getName] $ties]
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL"} {
+    puts $out [list clock [$inst getName] {*}[net_source [$clock getNet]]]
+  }
+  incr spares
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
     puts $out [list output [$bterm getName] {*}[net_source [$bterm getNet]]]
   }
 }
 close $out
-puts "Scan map: $flops flops written to $::env(ECO_SCAN_MAP)"
+puts "Scan map: $flops flops and $spares spare cells written to $::env(ECO_SCAN_MAP)"

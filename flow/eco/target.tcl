@@ -79,6 +79,34 @@ proc layout_flop {name} {
   error "flop $name of the layout is not in the patched netlist"
 }
 
+# Make the layout's spare cells, with their tie nets and clocks
+# Synthesis knows nothing of them, so without them the netlist update would take them out.
+set spares 0
+foreach entry $map {
+  switch [lindex $entry 0] {
+    spare {
+      lassign $entry - name master_name ties
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+      foreach {pin net_name} $ties {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block $net_name]
+        }
+        [$inst findITerm $pin] connect $net
+      }
+      incr spares
+    }
+    clock {
+      lassign $entry - name inverted kind port
+      if {$inverted || $kind ne "port"} {
+        error "spare flop $name is not clocked from a clock port"
+      }
+      [[$block findInst $name] findITerm CLK] connect [[$block findBTerm $port] getNet]
+    }
+  }
+}
+puts "Spare cells made: $spares"
+
 # Swap each flop for the layout's kind, keeping its name and nets
 set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 set swapped 0
