@@ -156,6 +156,26 @@ ENGINE_SETTINGS := flow/engine/config.mk flow/common/stages.mk tools/tools.mk
 ENGINE_FLOORPLAN := flow/engine/outline.tcl flow/engine/pins.tcl flow/engine/macros.tcl \
   flow/engine/post_floorplan.tcl flow/engine/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 
+# Metal-only change of release 1.4 on release 1.3's routed engine: the patches in eco/
+# are applied to a copy of the sources, the patched RTL is synthesized from the kinds of
+# the spare cells alone, and the change takes spare cells of the start layout
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_ENGINE := $(ECO)/engine
+ECO_RESULTS := $(ECO_ENGINE)/results/asap7/engine/base
+ECO_VIEWS := $(ECO_ENGINE)/views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ENGINE_RTL))
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+  WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
+  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(2)
+
+# Release 1.4's engine, which the hand-off and the checks of the final layout take
+RELEASE := $(ECO_ENGINE)
+RELEASE_RESULTS := $(ECO_RESULTS)
+RELEASE_VIEWS := $(ECO_VIEWS)
+RELEASE_FLOW = $(call ECO_FLOW,$(ECO_ENGINE),$(1))
+
 # Engine synthesis, with the lanes as cells of their abstract
 $(ENGINE)/synth.sum: $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
     $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
@@ -279,35 +299,36 @@ engine-views: $(ENGINE_VIEWS)/engine.lef
 # The intake path at the slow corner on the final engine, from the candidate head
 # registers, with the ECO's timing report and no ECO list
 .PHONY: intake-path
-intake-path: $(ENGINE)/final/engine.gds
-	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow \
-	  ECO_REPORT_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(ENGINE)/final/engine.spef) \
-	  > $(ENGINE)/intake_path.log 2>&1
-	grep -A4 -E "^Design:|^Intake path" $(ENGINE)/intake_path.log
+intake-path: $(RELEASE)/final/engine.gds
+	$(call RELEASE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow \
+	  ECO_REPORT_DB=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(RELEASE)/final/engine.spef) \
+	  > $(RELEASE)/intake_path.log 2>&1
+	grep -A4 -E "^Design:|^Intake path" $(RELEASE)/intake_path.log
 
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
-  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
-  > $(ENGINE)/flat_$(1)_$(2)$(5).log 2>&1
+  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
+  FLAT_CHANGE='$(CURDIR)/$(RELEASE)/eco_cells.txt $(CURDIR)/$(ECO)/rerouted.txt' $(4)) \
+  > $(RELEASE)/flat_$(1)_$(2)$(5).log 2>&1
 
 .PHONY: flat-timing
-flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
+flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds $(ECO)/rerouted.txt
 	$(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) && ) true
 	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
-	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL" $(ENGINE)/flat_*.log
+	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL|^Change" $(RELEASE)/flat_*.log
 
 # Show the lane pin-group check failing on a returns minimum that no spine meets
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	! $(call FLAT_RUN,fast,func,$$(FAST_LIB_FILES),FLAT_QUIET=1 FLAT_BUDGETS=$(CURDIR)/tests/cases/lane_budgets_tight.tcl,_bad)
-	grep -E "^FAIL u_lane[0-3] returns in_min" $(ENGINE)/flat_fast_func_bad.log
+	grep -E "^FAIL u_lane[0-3] returns in_min" $(RELEASE)/flat_fast_func_bad.log
 
 # Clock skew and insertion delay at the lane boundary, one corner a session, from the
 # final files as they stand
 BOUNDARY_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/lane_boundary_clock.tcl FLAT_CORNER=$(1) \
-  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
-  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(ENGINE)/lane_boundary_$(1)$(4).log 2>&1
+  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
+  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(RELEASE)/lane_boundary_$(1)$(4).log 2>&1
 
 .PHONY: lane-boundary lane-boundary-bad
 lane-boundary:
@@ -315,13 +336,13 @@ lane-boundary:
 	  $(call BOUNDARY_RUN,slow,$$(SLOW_LIB_FILES)) || status=1; \
 	  $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; \
 	  $(call BOUNDARY_RUN,fast,$$(FAST_LIB_FILES)) || status=1; \
-	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(ENGINE)/lane_boundary_$(corner).log); \
+	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(RELEASE)/lane_boundary_$(corner).log); \
 	  exit $$status
 
 # Show the check failing with lane 0's clock made late, at the corner that passes without it
 lane-boundary-bad:
 	! $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS),LANE_BOUNDARY_SDC=$(CURDIR)/tests/cases/lane_clock_late.sdc,_bad)
-	grep -E "^FAIL u_lane0 skew" $(ENGINE)/lane_boundary_typical_bad.log
+	grep -E "^FAIL u_lane0 skew" $(RELEASE)/lane_boundary_typical_bad.log
 
 .PHONY: engine-gds
 engine-gds: $(ENGINE)/final/engine.gds
@@ -333,7 +354,7 @@ CORNERS := slow typical fast
 HANDOFF_LANE_VIEWS := $(HANDOFF)/lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/lane_$(corner).lib)
 HANDOFF_ENGINE_VIEWS := $(HANDOFF)/engine.lef $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).lib) \
   $(HANDOFF)/engine_pins.txt $(HANDOFF)/budgets.txt
-HANDOFF_SPARES := $(HANDOFF)/lane_spares.txt $(HANDOFF)/engine_spares.txt
+HANDOFF_SPARES := $(HANDOFF)/lane_spares.txt $(HANDOFF)/engine_spares.txt $(HANDOFF)/engine_spares_1_4.txt
 HANDOFF_ITEMS := $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES) $(HANDOFF)/lane.odb $(HANDOFF)/engine.odb \
   $(HANDOFF)/engine.gds $(HANDOFF)/lane.v $(HANDOFF)/engine.v \
   $(foreach level,lane engine,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
@@ -345,11 +366,11 @@ $(HANDOFF)/lane.odb: $(LANE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.odb: $(ENGINE_RESULTS)/6_final.odb
+$(HANDOFF)/engine.odb: $(RELEASE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.gds: $(ENGINE)/final/engine.gds
+$(HANDOFF)/engine.gds: $(RELEASE)/final/engine.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -357,7 +378,7 @@ $(HANDOFF)/lane.v: $(LANE)/final/lane.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.v: $(ENGINE)/final/engine.v
+$(HANDOFF)/engine.v: $(RELEASE)/final/engine.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -366,7 +387,7 @@ $(HANDOFF)/lane_%.spef: $(LANE)/final/lane.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine_%.spef: $(ENGINE)/final/engine.spef
+$(HANDOFF)/engine_%.spef: $(RELEASE)/final/engine.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -379,11 +400,11 @@ $(HANDOFF)/lane_%.lib: $(LANE_VIEWS)/lane_%.lib
 	@mkdir -p $(dir $@)
 	{ echo "/* Generated by make lane-views (flow/lane/views.tcl) from the routed lane */"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine.lef: $(ENGINE_VIEWS)/engine.lef
+$(HANDOFF)/engine.lef: $(RELEASE_VIEWS)/engine.lef
 	@mkdir -p $(dir $@)
 	{ echo "# Generated by make engine-views (flow/engine/views.tcl) from the routed engine"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine_%.lib: $(ENGINE_VIEWS)/engine_%.lib
+$(HANDOFF)/engine_%.lib: $(RELEASE_VIEWS)/engine_%.lib
 	@mkdir -p $(dir $@)
 	{ echo "/* Generated by make engine-views (flow/engine/views.tcl) from the routed engine */"; sed '1{/generated-by:/d}' $<; } > $@
 
@@ -392,7 +413,7 @@ $(LANE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl constrai
     constraints/lane_func.sdc constraints/lane_shift.sdc FORCE
 	$(checksum)
 
-$(ENGINE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
+$(RELEASE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
     constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc FORCE
 	$(checksum)
 
@@ -409,12 +430,12 @@ $(LANE)/handoff/arrival.txt: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb \
 	$(call HANDOFF_CORNER,LANE,lane,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
-$(ENGINE)/handoff/arrival.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
+$(RELEASE)/handoff/arrival.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
 	@mkdir -p $(dir $@)
-	$(call HANDOFF_CORNER,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call HANDOFF_CORNER,ENGINE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
-	$(call HANDOFF_CORNER,ENGINE,engine,fast,$$(FAST_LIB_FILES))
+	$(call HANDOFF_CORNER,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call HANDOFF_CORNER,RELEASE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_CORNER,RELEASE,engine,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
 # Constraints of each mode as the timer holds them after the tree, all corners loaded
@@ -428,16 +449,16 @@ $(HANDOFF)/lane_%.sdc: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb $(foreach
 	@mkdir -p $(LANE)/handoff
 	$(call HANDOFF_SDC,LANE,lane,$*,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS))
 
-$(HANDOFF)/engine_%.sdc: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
+$(HANDOFF)/engine_%.sdc: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
-	@mkdir -p $(ENGINE)/handoff
-	$(call HANDOFF_SDC,ENGINE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	@mkdir -p $(RELEASE)/handoff
+	$(call HANDOFF_SDC,RELEASE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
 
 # Engine pins in the memory controller's order, from the final layout
-$(HANDOFF)/engine_pins.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb
-	@mkdir -p $(ENGINE)/handoff
-	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
-	  HANDOFF_PINS=$(CURDIR)/$@) > $(ENGINE)/handoff/pins.log 2>&1
+$(HANDOFF)/engine_pins.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb
+	@mkdir -p $(RELEASE)/handoff
+	$(call RELEASE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb \
+	  HANDOFF_PINS=$(CURDIR)/$@) > $(RELEASE)/handoff/pins.log 2>&1
 
 # Spare maps: the lane's in its own frame, the engine's own spares, then every lane's
 $(HANDOFF)/lane_spares.txt: $(LANE_RESULTS)/6_final.odb scripts/handoff_spares.tcl
@@ -450,16 +471,23 @@ $(HANDOFF)/engine_spares.txt: $(ENGINE_RESULTS)/6_final.odb $(HANDOFF)/lane_spar
 	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_spares.tcl HANDOFF_DB=$(CURDIR)/$< \
 	  HANDOFF_LANE_SPARES=$(CURDIR)/$(HANDOFF)/lane_spares.txt HANDOFF_SPARES=$(CURDIR)/$@) > $(ENGINE)/handoff/spares.log 2>&1
 
+# Spare map of release 1.4, with the spares that the change took
+$(HANDOFF)/engine_spares_1_4.txt: $(RELEASE_RESULTS)/6_final.odb $(HANDOFF)/lane_spares.txt scripts/handoff_spares.tcl
+	@mkdir -p $(dir $@) $(RELEASE)/handoff
+	$(call RELEASE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_spares.tcl HANDOFF_DB=$(CURDIR)/$< HANDOFF_RELEASE="release 1.4" \
+	  HANDOFF_LANE_SPARES=$(CURDIR)/$(HANDOFF)/lane_spares.txt HANDOFF_SPARES_TAKEN=$(CURDIR)/$(RELEASE)/eco_cells.txt \
+	  HANDOFF_SPARES=$(CURDIR)/$@) > $(RELEASE)/handoff/spares.log 2>&1
+
 # Budget table of both levels
-$(ENGINE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
+$(RELEASE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
 	$(checksum)
 
-$(HANDOFF)/budgets.txt: $(ENGINE)/handoff/budgets.sum \
+$(HANDOFF)/budgets.txt: $(RELEASE)/handoff/budgets.sum \
     $(HANDOFF)/lane_func.sdc $(HANDOFF)/engine_func.sdc $(HANDOFF)/lane.lef $(HANDOFF)/engine.lef \
-    $(LANE)/handoff/arrival.txt $(ENGINE)/handoff/arrival.txt
+    $(LANE)/handoff/arrival.txt $(RELEASE)/handoff/arrival.txt
 	BUDGET_TABLE=$@ BUDGET_LANE_SDC=$(HANDOFF)/lane_func.sdc BUDGET_LANE_LEF=$(HANDOFF)/lane.lef \
 	  BUDGET_LANE_ARRIVAL=$(LANE)/handoff/arrival.txt BUDGET_ENGINE_SDC=$(HANDOFF)/engine_func.sdc \
-	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(ENGINE)/handoff/arrival.txt \
+	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(RELEASE)/handoff/arrival.txt \
 	  tclsh scripts/handoff_budgets.tcl
 
 # Collect, write the manifest and check the hand-off
@@ -482,20 +510,26 @@ handoff-update: $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES)
 	cp $^ handoff/
 
 # Both levels to GDS, then their sign-off runs, the lane first
-.PHONY: gds signoff signoff-lane signoff-engine
-gds: lane-gds lane-views engine-gds
+.PHONY: gds signoff signoff-lane signoff-engine signoff-eco
+gds: lane-gds lane-views engine-gds eco
 
 # SIGNOFF_FLAGS adds options to both runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-engine
-	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-final check-totals intake-path scan-shift hold-census four-state four-state-bad
+signoff: signoff-lane signoff-engine signoff-eco
+	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-final check-floorplan-eco check-totals intake-path \
+	  scan-shift hold-census four-state four-state-bad
 
 signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS) $(HANDOFF)/lane_spares.txt
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS) $(HANDOFF)/engine_spares.txt
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# The metal-only change's engine, after the base engine's run, whose final layout is its
+# start
+signoff-eco: eco signoff-engine $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES) $(ECO_SOURCES)/designs/engine_eco.json
+	signoff run signoff/engine_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 
 # Early sign-off: constraints and taps of the placed layouts
@@ -529,12 +563,12 @@ CENSUS_RUN = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/hold_census.tcl
   > $($(1))/hold_census_$(3).log 2>&1
 
 .PHONY: hold-census
-hold-census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
+hold-census: $(LANE)/final/lane.gds $(RELEASE)/final/engine.gds
 	$(call CENSUS_RUN,LANE,lane,slow,$$(SLOW_LIB_FILES))
 	$(call CENSUS_RUN,LANE,lane,fast,$$(FAST_LIB_FILES))
-	$(call CENSUS_RUN,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call CENSUS_RUN,ENGINE,engine,fast,$$(FAST_LIB_FILES))
-	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(ENGINE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
+	$(call CENSUS_RUN,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call CENSUS_RUN,RELEASE,engine,fast,$$(FAST_LIB_FILES))
+	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(RELEASE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
 
 # Floorplan, scan and spare targets of both levels, placed and final
 # The kit's slow Liberty of the spare cells prices the loads of their tie cells.
@@ -614,7 +648,7 @@ bench:
 # SLVT share of each level and the IR-drop sum of both, after both sign-off runs
 .PHONY: check-totals check-totals-bad
 check-totals:
-	python3 scripts/check_totals.py --engine-netlist $(ENGINE)/final/engine.v --engine-report $(BUILD)/signoff/engine/report.json
+	python3 scripts/check_totals.py --engine-netlist $(RELEASE)/final/engine.v --engine-report $(BUILD)/signoff/engine_eco/report.json
 
 # Show the check failing on a netlist with too many SLVT cells
 check-totals-bad:
@@ -622,8 +656,8 @@ check-totals-bad:
 
 # Shift a pattern through every scan chain of both final netlists
 .PHONY: scan-shift scan-shift-bad
-scan-shift: $(LANE)/final/lane.v $(ENGINE)/final/engine.v
-	ENGINE_NETLIST=$(ENGINE)/final/engine.v scripts/scan_shift.sh all
+scan-shift: $(LANE)/final/lane.v $(RELEASE)/final/engine.v
+	ENGINE_NETLIST=$(RELEASE)/final/engine.v scripts/scan_shift.sh all
 
 # Show the shift check failing on a lane netlist with one scan connection cut
 scan-shift-bad: $(LANE)/final/lane.v
@@ -728,19 +762,6 @@ four-state-bad:
 	  echo "four-state-bad: PASS (the check failed on an unknown control output)"; \
 	else echo "four-state-bad: FAIL (the check failed, but not on an unknown control output)"; exit 1; fi
 
-# Metal-only change of release 1.4 on release 1.3's routed engine: the patches in eco/
-# are applied to a copy of the sources, the patched RTL is synthesized from the kinds of
-# the spare cells alone, and the change takes spare cells of the start layout
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_ENGINE := $(ECO)/engine
-ECO_RESULTS := $(ECO_ENGINE)/results/asap7/engine/base
-ECO_VIEWS := $(ECO_ENGINE)/views
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ENGINE_RTL))
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
-  WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
-  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(2)
 ECO_START_CHECK = scripts/check_eco_start.sh $(ENGINE)/final/engine.def eco/start.sha256
 
 # Kinds of the engine's spare cells, with the register and tie kinds that the patched
@@ -852,7 +873,7 @@ $(ECO_ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.v $(ECO_ENGINE)/final/
 
 .PHONY: eco eco-route
 eco-route: $(ECO_RESULTS)/5_route.odb
-eco: $(ECO_ENGINE)/final/engine.gds
+eco: $(ECO_ENGINE)/final/engine.gds eco-views
 
 # Timing through the change's cells, and the intake path, one corner a session
 ECO_REPORT = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=$(1) \
@@ -892,3 +913,40 @@ check-floorplan-eco-bad: $(ECO_RESULTS)/6_final.odb check-floorplan-final-lane
 	test "$$(wc -l < $(SPARES_BAD)/eco_bad.items)" -eq 2
 	grep -q "^FAIL *taken spares with the change" $(SPARES_BAD)/eco_bad.items
 	grep -q "^FAIL spare logic outputs on no net" $(SPARES_BAD)/eco_bad.items
+
+$(ECO_ENGINE)/eco_cells.txt: $(ECO_RESULTS)/5_route.odb ;
+
+# Views of the ECO's engine, made as the engine's are
+ECO_VIEW = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/engine/views.tcl VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
+  VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(ECO_VIEWS)/engine_views.sdc VIEWS_DIR=$(CURDIR)/$(ECO_VIEWS)) \
+  > $(ECO_VIEWS)/views_$(1).log 2>&1
+
+$(ECO_VIEWS)/engine_views.sdc: constraints/engine_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(ECO)/views.sum: $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/engine_views.sdc flow/engine/views.tcl \
+    $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_typical.lib $(LANE_VIEWS)/lane_fast.lib FORCE
+	$(checksum)
+
+$(ECO_VIEWS)/engine.lef: $(ECO)/views.sum
+	rm -f $@
+	$(call ECO_VIEW,fast,$$(FAST_LIB_FILES))
+	$(call ECO_VIEW,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call ECO_VIEW,slow,$$(SLOW_LIB_FILES))
+
+$(ECO_VIEWS)/engine_slow.lib $(ECO_VIEWS)/engine_fast.lib $(ECO_VIEWS)/engine_typical.lib: $(ECO_VIEWS)/engine.lef ;
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/engine.lef
+
+# Masks that change: every layer of the ECO's merged GDS against the base engine's
+.PHONY: eco-masks
+eco-masks: $(ECO_ENGINE)/final/engine.gds $(ENGINE)/final/engine.gds
+	$(PYTHON_EXE) scripts/compare_masks.py $(ENGINE)/final/engine.gds $(ECO_ENGINE)/final/engine.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(THREADS) --out $(ECO)/masks.txt
+
+# Nets that the change rerouted, against the start's, with the clock nets among them
+$(ECO)/rerouted.txt: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def scripts/rerouted_nets.py
+	python3 scripts/rerouted_nets.py $(ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.def \
+	  --change $(ECO_ENGINE)/eco_cells.txt --out $@

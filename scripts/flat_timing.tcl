@@ -74,6 +74,57 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     report_checks -path_delay $side -through $pins -format end -digits 1
   }
 }
+# Report the paths through the cells that a change took, and those through the clock nets
+# that it rerouted
+if {[info exists ::env(FLAT_CHANGE)] && $::env(FLAT_CHANGE) ne ""} {
+  set taken {}
+  set nets {}
+  set clocks {}
+  set text ""
+  foreach file $::env(FLAT_CHANGE) {
+    set stream [open $file]
+    append text [read $stream] \n
+    close $stream
+  }
+  foreach line [split $text \n] {
+    switch [lindex $line 0] {
+      taken { lappend taken [lindex $line 1] }
+      rerouted {
+        lappend nets [lindex $line 1]
+        if {[lindex $line 2] eq "CLOCK"} {
+          lappend clocks [lindex $line 1]
+        }
+      }
+    }
+  }
+  if {![llength $taken]} {
+    error "no taken cells in $::env(FLAT_CHANGE)"
+  }
+  set outputs [get_pins -of_objects [get_cells $taken] -filter "direction == output"]
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -through $outputs] 0]
+    if {$path eq ""} {
+      error "no $side path through the taken cells"
+    }
+    puts [format "Change paths: worst %s slack %.1f ps through %d taken cells, to %s" $side \
+      [get_property $path slack] [llength $taken] [get_full_name [get_property $path endpoint]]]
+  }
+  puts "Change paths, every taken cell's worst setup and hold:"
+  foreach name $taken {
+    set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -through $pins] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -through $pins] 0] slack]
+    puts [format "  %-28s setup %7.1f ps  hold %7.1f ps" $name $setup $hold]
+  }
+  puts "Change: [llength $nets] rerouted nets, [llength $clocks] of them clock nets: $clocks"
+  foreach net $clocks {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    puts "Rerouted clock net $net, [llength $loads] loads:"
+    report_checks -path_delay max -through $loads -format end -digits 1
+    report_checks -path_delay min -through $loads -format end -digits 1
+  }
+}
+
 if {![info exists ::env(FLAT_QUIET)]} { report_checks -path_delay max -group_path_count 3 -digits 1 }
 if {![info exists ::env(FLAT_QUIET)]} { report_checks -path_delay min -group_path_count 3 -digits 1 }
 
