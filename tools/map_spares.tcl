@@ -139,11 +139,47 @@ proc joined_places {inst mapped} {
   return $places
 }
 
-# Map one cell at a time, the one that joins the most placed logic first
-# A spare must lie within reach, in each axis, of a cell that it joins, and the nearest
-# such spare is the one with the least wire to all of them.
+# Best free stand-in for a cell: a spare within reach, in each axis, of a cell that it
+# joins, with the least wire to all of them; a larger function only where none of the
+# same is within reach. The spare that the cell holds now, if any, competes too.
+proc best_spare {inst places held} {
+  upvar #0 stand_ins stand_ins free free spare_reach spare_reach
+  set function [kind_function [[$inst getMaster] getName]]
+  if {![dict exists $stand_ins $function]} {
+    error "MAP FAIL: no spare function stands for [$inst getName] ([[$inst getMaster] getName])"
+  }
+  set best ""
+  foreach option [dict get $stand_ins $function] {
+    lassign $option spare_function pins ties
+    set candidates [expr {[dict exists $free $spare_function] ? [dict get $free $spare_function] : {}}]
+    if {$held ne "" && [lindex $held 1] eq $spare_function} {
+      set candidates [linsert $candidates 0 [lindex $held 0]]
+    }
+    foreach spare $candidates {
+      lassign [centre $spare] sx sy
+      set within 0
+      set distance 0
+      foreach place $places {
+        lassign $place px py
+        if {abs($px - $sx) <= $spare_reach && abs($py - $sy) <= $spare_reach} {
+          set within 1
+        }
+        incr distance [expr {abs($px - $sx) + abs($py - $sy)}]
+      }
+      if {$within && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $spare $spare_function $pins $ties]
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  return $best
+}
+
+# Choose a spare for one cell at a time, the one that joins the most placed logic first
 set mapped [dict create]
-set table {}
+set choice [dict create]
 set left $new_cells
 while {[llength $left]} {
   set inst ""
@@ -159,47 +195,48 @@ while {[llength $left]} {
     error "MAP FAIL: [llength $left] cells join no placed logic: [lmap cell $left {$cell getName}]"
   }
   set left [lsearch -all -inline -not -exact $left $inst]
-
-  # Nearest free stand-in within reach
-  set function [kind_function [[$inst getMaster] getName]]
-  if {![dict exists $stand_ins $function]} {
-    error "MAP FAIL: no spare function stands for [$inst getName] ([[$inst getMaster] getName])"
-  }
-  set best ""
-  foreach option [dict get $stand_ins $function] {
-    lassign $option spare_function pins ties
-    if {![dict exists $free $spare_function]} {
-      continue
-    }
-    foreach spare [dict get $free $spare_function] {
-      lassign [centre $spare] sx sy
-      set within 0
-      set distance 0
-      foreach place $places {
-        lassign $place px py
-        if {abs($px - $sx) <= $spare_reach && abs($py - $sy) <= $spare_reach} {
-          set within 1
-        }
-        incr distance [expr {abs($px - $sx) + abs($py - $sy)}]
-      }
-      if {$within && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance $spare $spare_function $pins $ties]
-      }
-    }
-    # Take a larger function only where none of the same is within reach
-    if {$best ne ""} {
-      break
-    }
-  }
+  set best [best_spare $inst $places ""]
   if {$best eq ""} {
     set xs [lmap place $places {expr {double([lindex $place 0]) / $dbu}}]
     set ys [lmap place $places {expr {double([lindex $place 1]) / $dbu}}]
     error [format "MAP FAIL: no free spare of kind %s within %.0f um of the logic that %s joins (x %.1f to %.1f, y %.1f to %.1f um)" \
-      $function [expr {double($spare_reach) / $dbu}] [$inst getName] [tcl::mathfunc::min {*}$xs] \
-      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+      [kind_function [[$inst getMaster] getName]] [expr {double($spare_reach) / $dbu}] [$inst getName] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
   }
-  lassign $best distance spare spare_function pins ties
+  lassign $best distance spare spare_function
   dict set free $spare_function [lsearch -all -inline -not -exact [dict get $free $spare_function] $spare]
+  dict set mapped [$inst getName] $spare
+  dict set choice [$inst getName] [list $inst {*}$best]
+}
+
+# Improve the choices, now that every cell of the change has a place: move a cell to a
+# free spare of the same function where that shortens its wires, until none moves
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set moves 0
+  foreach inst $new_cells {
+    lassign [dict get $choice [$inst getName]] - distance spare spare_function pins ties
+    set places [joined_places $inst $mapped]
+    set best [best_spare $inst $places [list $spare $spare_function]]
+    if {$best eq "" || [lindex $best 1] eq $spare || [lindex $best 2] ne $spare_function} {
+      continue
+    }
+    set other [lindex $best 1]
+    dict set free $spare_function [concat [lsearch -all -inline -not -exact [dict get $free $spare_function] $other] [list $spare]]
+    dict set mapped [$inst getName] $other
+    dict set choice [$inst getName] [list $inst {*}$best]
+    incr moves
+  }
+  puts "Mapping pass $pass: $moves cells moved to a nearer spare"
+  if {$moves == 0} {
+    break
+  }
+}
+
+# Connect the chosen spares
+set table {}
+foreach inst $new_cells {
+  lassign [dict get $choice [$inst getName]] - distance spare spare_function pins ties
+  set function [kind_function [[$inst getMaster] getName]]
 
   # Free the spare and its group's tie nets from do-not-touch, so its pins can move
   $spare setDoNotTouch 0
@@ -252,9 +289,8 @@ while {[llength $left]} {
     [expr {$spare_function eq $function ? $function : "$function as $spare_function"}] \
     [format %.3f [expr {double($sx) / $dbu}]] [format %.3f [expr {double($sy) / $dbu}]] \
     [$inst getName] [[$inst getMaster] getName]]
-  puts [format "Mapped %s (%s) onto %s, %.1f um of wire to the %d pins of logic it joins" \
-    [$inst getName] [[$inst getMaster] getName] [$spare getName] [expr {double($distance) / $dbu}] [llength $places]]
-  dict set mapped [$inst getName] $spare
+  puts [format "Mapped %s (%s) onto %s, %.1f um of wire to the logic it joins" \
+    [$inst getName] [[$inst getMaster] getName] [$spare getName] [expr {double($distance) / $dbu}]]
 }
 
 # Remove the new cells, whose connections the spares now hold
