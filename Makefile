@@ -950,3 +950,12 @@ eco-masks: $(ECO_ENGINE)/final/engine.gds $(ENGINE)/final/engine.gds
 $(ECO)/rerouted.txt: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def scripts/rerouted_nets.py
 	python3 scripts/rerouted_nets.py $(ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.def \
 	  --change $(ECO_ENGINE)/eco_cells.txt --out $@
+
+# Pictures of the taken spares and the rerouted nets on the ECO's engine, whole and in
+# detail, with the rerouted nets that sign-off counts
+.PHONY: eco-picture
+eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def $(ECO)/rerouted.txt
+	python3 scripts/unit_picture.py engine $(ECO_ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
+	  --lane-lef $(LANE_VIEWS)/lane.lef --eco $(ECO_ENGINE)/eco_cells.txt --start-def $(ENGINE)/final/engine.def \
+	  --rerouted $(ECO)/rerouted.txt --width 1030 --out runs/engine_eco_1_4.png --zoom-out runs/engine_eco_1_4_zoom.png \
+	  --zoom-scale 8

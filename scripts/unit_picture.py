@@ -50,9 +50,9 @@ PIN_EDGE_COLOUR = (170, 185, 230)
 LANE_FILL = (246, 243, 236)
 
 # ECO pictures
-ECO_KINDS = ["added", "rewired", "resized", "removed"]
+ECO_KINDS = ["added", "rewired", "resized", "removed", "taken"]
 ECO_COLOURS = {"added": (225, 20, 50), "rewired": (0, 80, 230), "resized": (150, 50, 200),
-               "removed": (255, 140, 0)}
+               "removed": (255, 140, 0), "taken": (220, 0, 140)}
 ECO_NET_COLOUR = (0, 170, 100)
 ECO_MARGIN = 20
 DIM_COLOUR = (212, 212, 212)
@@ -256,6 +256,10 @@ def read_eco(path):
             names = [word.replace("\\", "") for word in words[1:]]
             if words[0] == "net" and len(names) == 1:
                 nets.append(names[0])
+            elif words[0] == "pins":
+                continue
+            elif words[0] == "taken" and len(names) >= 3:
+                cells["taken"].append((names[0], names[2]))
             elif words[0] in cells and len(names) == 2:
                 cells[words[0]].append(tuple(names))
             else:
@@ -628,7 +632,7 @@ def draw_eco(canvas, layout, sizes, detail, frame=None):
     for segment in segments:
         canvas.line(*segment, ECO_NET_COLOUR, 1 if detail else 1.5)
     least = 3 if detail else 7
-    for kind in ("rewired", "resized", "added"):
+    for kind in ("rewired", "resized", "added", "taken"):
         for _, box in found[kind]:
             mark(canvas, box, ECO_COLOURS[kind], least)
     for _, box in found["removed"]:
@@ -656,9 +660,25 @@ def draw_eco(canvas, layout, sizes, detail, frame=None):
             text(canvas.image, left + 12, top - 2, name, 2, (0, 0, 0), (255, 255, 255))
 
 
+def read_rerouted(path):
+    nets = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] != "rerouted" or len(words) != 3:
+                fail(f"{path} line {number} is not a rerouted net: {line.strip()}")
+            nets.append(words[1].replace("\\", ""))
+    return nets
+
+
 def draw_engine_eco(args, sizes):
     cells, net_names = read_eco(args.eco)
     print(f"Read {sum(map(len, cells.values()))} cells and {len(net_names)} nets from {args.eco}")
+    if args.rerouted:
+        net_names = read_rerouted(args.rerouted)
+        print(f"Read {len(net_names)} rerouted nets from {args.rerouted}, which the picture draws")
     die, components, _, wires = read_def(args.def_file, False, frozenset(net_names))
     print(f"Read {len(components):,} components and the routing of {len(wires)} nets of the engine")
     for name in net_names:
@@ -712,12 +732,18 @@ def draw_engine_eco(args, sizes):
     area = (max(die[0], bounds[0] - ECO_MARGIN), max(die[1], bounds[1] - ECO_MARGIN),
             min(die[2], bounds[2] + ECO_MARGIN), min(die[3], bounds[3] + ECO_MARGIN))
 
-    entries = [(f"added cells {len(found['added'])}", ECO_COLOURS["added"]),
-               (f"rewired start cells {len(found['rewired'])}", ECO_COLOURS["rewired"])]
-    if found["resized"]:
+    entries = []
+    if found["taken"]:
+        entries.append((f"taken spare cells {len(found['taken'])}", ECO_COLOURS["taken"]))
+    entries.append((f"added cells {len(found['added'])}", ECO_COLOURS["added"]))
+    entries.append((f"rewired start cells {len(found['rewired'])}", ECO_COLOURS["rewired"]))
+    if found["resized"] or found["taken"]:
         entries.append((f"resized start cells {len(found['resized'])}", ECO_COLOURS["resized"]))
     entries.append((f"removed cell places {len(found['removed'])}", ECO_COLOURS["removed"], True))
-    entries.append((f"wires of listed nets {len(wires)}", ECO_NET_COLOUR))
+    if args.rerouted:
+        entries.append((f"rerouted nets {len(net_names)}, wires of {len(wires)}", ECO_NET_COLOUR))
+    else:
+        entries.append((f"wires of listed nets {len(wires)}", ECO_NET_COLOUR))
     taps = sum(1 for c in components if c[1].startswith("TAPCELL"))
     entries.append((f"other cells {len(components) - taps:,}", DIM_COLOUR))
     entries.append(("tap cells", DIM_TAP_COLOUR))
@@ -901,6 +927,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--eco", help="an ECO's list of cells and nets, drawn on the dimmed engine")
     parser.add_argument("--start-def", help="the engine's DEF before the ECO, for removed cells")
+    parser.add_argument("--rerouted", help="the nets whose wires differ from the start's, drawn in place of the ECO's list")
     parser.add_argument("--zoom-out", help="a second picture of the ECO's cells and 20 um around")
     parser.add_argument("--zoom-scale", type=float, default=16,
                         help="pixels a micron in the second picture")
