@@ -959,3 +959,24 @@ eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def $(ECO)/re
 	  --lane-lef $(LANE_VIEWS)/lane.lef --eco $(ECO_ENGINE)/eco_cells.txt --start-def $(ENGINE)/final/engine.def \
 	  --rerouted $(ECO)/rerouted.txt --width 1030 --out runs/engine_eco_1_4.png --zoom-out runs/engine_eco_1_4_zoom.png \
 	  --zoom-scale 8
+
+# The patched testbench in the simulator, the generated test inputs of the patched copy,
+# and the register file's unit test with its bad copies, each run in the patched copy
+.PHONY: eco-bench eco-check-cases eco-status-unit eco-status-unit-bad
+eco-bench: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && BENCH_BUILD=$(CURDIR)/$(ECO)/bench tests/run_bench.sh
+
+eco-check-cases: $(ECO_SOURCES)/patched
+	rm -rf $(ECO)/cases && cp -r $(ECO_SOURCES) $(ECO)/cases
+	cd $(ECO)/cases && python3 model/make_cases.py
+	diff -r $(ECO_SOURCES)/tests/cases $(ECO)/cases/tests/cases
+
+eco-status-unit: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit tests/run_status_unit.sh
+
+# Show the unit test failing on five bad register files: a clear that wins over a set, a
+# query count that loses bit 9 of its sum, a request taken before it was seen low, a
+# query-held bit that a core reset leaves set, and one whose clear wins over its set
+eco-status-unit-bad: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && for mode in bad bad-count bad-arm bad-held bad-held-clear; do \
+	  UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh $$mode || exit 1; done
