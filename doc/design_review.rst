@@ -12,11 +12,14 @@ repair settings and the last hold repair. A fourth reading (ECO1) worked the cha
 of release 1.2, with the released specification, interface and the intake and register
 RTL, across operation, limits and budgets. A fifth reading (SP) worked the plan of release
 1.3, the base rebuilt from the RTL with spare cells, with the released repository, and
-recomputed its figures. The plan was fixed as the table shows, and each row names the
+recomputed its figures. A sixth reading (MO) worked the plan of release 1.4, one change
+request made in the metal layers alone on release 1.3's engine, with the released
+repository. The plan was fixed as the table shows, and each row names the
 testbench run (``+test=`` name) or the flow run that covers it. For the ECO1 rows a run
 named with ``+test=`` is a run of the patched testbench, and the make targets that they
 name (``eco-report``, ``eco-start-bad``, ``check-floorplan-eco``) are those of release
-1.2, which its commit keeps.
+1.2, which its commit keeps. For the MO rows a run named with ``+test=`` is a run of
+release 1.4's patched testbench, and the make targets are those of this repository.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +326,8 @@ name (``eco-report``, ``eco-start-bad``, ``check-floorplan-eco``) are those of r
      - medium
      - Logic and tie spares are SLVT, at x2 or more where the kit has it, and count in the
        SLVT share.
-     - ``make check-floorplan`` (SLVT spares), ``make check-totals``; the metal-only ECO
-       after release 1.3, not made yet
+     - ``make check-floorplan`` (SLVT spares), ``make check-totals``; release 1.4's
+       metal-only change (run M5, ``runs/eco_1_4.rst``)
    * - SP-3
      - About 48 spare cells lie within reach of the intake, against the 71 that release
        1.2's change took. Groups of two-input gates take more cells for the same cone, and
@@ -334,9 +337,9 @@ name (``eco-report``, ``eco-start-bad``, ``check-floorplan-eco``) are those of r
        least the change's 34 buffers, 21 inverters and 18 logic cells, checked by kind;
        groups have NAND3, NOR3, AOI22, OAI22, the level's most used AND-OR and OR-AND kinds,
        and buffers and inverters of x2 to x4. The specification derives the capacity
-       ("Spare cells"). The mapping step belongs to the metal-only ECO after 1.3.
+       ("Spare cells"). The mapping step came with release 1.4's metal-only change.
      - ``make check-floorplan`` (capacity near the intake) on the placed and final
-       layouts; the mapping step is open until that ECO
+       layouts; ``tools/map_spares.tcl`` in release 1.4 (run M5) and ``make eco-map-bad``
    * - SP-4
      - A fix that needs one more ``hclk`` state bit in the AHB slave cannot be made in metal:
        a ``clk`` spare moved to ``hclk`` changes the frozen tree and puts two domains on one
@@ -378,4 +381,58 @@ name (``eco-report``, ``eco-start-bad``, ``check-floorplan-eco``) are those of r
      - No change: the RTL holds release 1.2's function, and a revision field of tie cells
        would change it with no functional need. The metal-only ECO after 1.3 changes the
        version with spares, which also tests the read path's reach.
-     - The metal-only ECO after release 1.3, not made yet
+     - Release 1.4's metal-only change: the ID's version bit is made with two spare gates
+       on the read path (run M5)
+   * - MO-1
+     - A cone taken as the difference between a fresh synthesis and the final netlist
+       lists every flop, repair, clock and spare cell (release 1.2's first try: 13,595
+       flops changed kind, 15,030 cells removed). Synthesis may use AND4, AND5, XNOR2 or
+       AO221, which no spare can stand for, so mapping stops at the first such cell.
+     - high
+     - The cone is found by release 1.2's scan map and target step, which now also carry
+       the spare cells with their tie nets and clocks, and the patched RTL is synthesized
+       from the spare kinds alone; the netlist update's own gates are held to the spare
+       kinds too.
+     - Run M5: the update brings in 12 cells, all of spare kinds; sign-off ``equiv``,
+       ``rtl`` and ``frozen`` of ``engine_eco``; ``make eco-map-bad``
+   * - MO-2
+     - With queries A and B both ended by ``cand_last`` and A waiting on ``surv_ready``,
+       the first candidate of C is held with no open query, so a set term that needs an
+       open query never fires. The intake has no batch-update hold.
+     - medium
+     - The set term comes from the intake's own conditions: tag 0 to 11, not continuing
+       the open query, both contexts live, whatever the read path. The batch update is
+       not part of the request.
+     - +test=query_held
+   * - MO-3
+     - The bench checks STATUS exactly at the end of every run. A third query's first
+       candidate can wait one cycle at a hand-off, depending on return latency, so
+       multi-query runs would pass or fail by chance.
+     - medium
+     - The interface states when bit 12 is certain from the ports and that it is free
+       otherwise. The bench checks it exactly where certain and accepts either value only
+       where free.
+     - +test=query_held (certain set), +test=query_spacing and +test=read_path_held
+       (certain clear), +test=query_held_reads (free while the read path holds the last
+       candidate back), every other run (free or clear)
+   * - MO-4
+     - The spare check requires every spare input on a tie net, every output open, flop D
+       on the low tie and QN to one scan input; one taken NAND3 and one taken flop fail
+       it. A spare map renamed with a use column would break release 1.3's rebuilt
+       comparison.
+     - medium
+     - The check takes the list of taken spares, holds them to the change's connections
+       and free ones to release 1.3's rules, and counts capacity from free spares. Release
+       1.4's map has its own name (``engine_spares_1_4.txt``).
+     - ``make check-floorplan-eco`` and ``make check-floorplan-eco-bad``; sign-off
+       ``rebuilt`` of both maps
+   * - MO-5
+     - In X4, 63 of 184 rerouted nets were neighbours, two of them clock nets. With no
+       cell added, a bound from the cone alone leaves no room for them, nor for the tie
+       nets of the touched groups or the nets split by spare hold buffers.
+     - medium
+     - The bound comes from the mapped change (nets whose pins change, both tie nets of
+       each touched group, two nets a hold buffer, 0.55 a net for neighbours: 50 nets),
+       and flat timing names every rerouted clock net.
+     - Sign-off ``goals`` of ``engine_eco`` (31 nets in run M5); ``make flat-timing``
+       (no clock net among them)

@@ -7,18 +7,26 @@ and registers are given in the specification (doc/specification.rst) and the int
 (doc/interface.rst). This guide gives what you need to place it, connect it, and close
 timing and power around it. Figures name the run that made them (``runs/``).
 
-This guide describes release 1.3, the engine (layout E36) and the lane (L24) rebuilt from
-the RTL with release 1.2's function and with spare cells at both levels. The outline, the
-pins and their order, the engine's port budgets and the register map are release 1.2's, so a
-floorplan built for 1.2 takes 1.3 as it is. The LEF, the Liberty views, the budget table
-and the spare maps are new files of this build. For software, release 1.3 behaves as
-release 1.2:
+This guide describes release 1.4: release 1.3's engine (layout E36) with one change made
+in the metal layers alone (run M5), and release 1.3's lane (L24). No cell of the engine
+was added, removed, resized or moved, so the outline, the pins and their order, the
+placement, the clock tree, the scan chains and the base layers are release 1.3's, and a
+floorplan built for 1.3 takes 1.4 as it is. For software, release 1.4 behaves as release
+1.3 with one more status flag:
 
-* A candidate with tag 0 to 11 and a NaN coarse distance, of either sign, is rejected at
-  intake without a read and counted in COUNT_REJECTED. Release 1.1 read such a candidate
-  when its sign bit was set, which the host's default NaN ``0xFFC00000`` has.
-* STATUS[3] (``cand_nan``, RW1C) flags such a candidate. It read 0 in release 1.1.
-* ID reads ``0x52524502`` in releases 1.2 and 1.3 (release 1.1: ``0x52524501``).
+* STATUS[12] (``query_held``, RW1C) is set while a candidate waits at the intake because
+  both query contexts are live, that is, while queries are sent faster than they finish.
+  The interface says when the bit is certain from the ports.
+* ID reads ``0x52524503`` (releases 1.2 and 1.3: ``0x52524502``, release 1.1:
+  ``0x52524501``).
+* As from release 1.2, a candidate with tag 0 to 11 and a NaN coarse distance, of either
+  sign, is rejected at intake without a read, counted in COUNT_REJECTED and flagged in
+  STATUS[3] (``cand_nan``).
+
+The engine's LEF is release 1.3's. The Liberty views, the budget table (the engine's mean
+clock arrival at the slow corner moves by 0.1 ps, from the coupling of the rerouted wires)
+and the netlist, parasitics and GDS are new files of this build, and so is the spare map
+of release 1.4.
 
 Outline and placement
 =====================
@@ -149,8 +157,37 @@ A metal-only change takes spares as follows, with the cells' places left as they
 #. Route the changed nets incrementally and run the hold rounds and the sign-off of the
    ECO, with ``[frozen]`` keeping the placement and the clock tree.
 
-The step that maps a change's new cells onto free spares of the same function is not
-written yet. The next metal-only ECO adds it.
+Release 1.4's change was made this way (specification, "Metal-only change of release
+1.4"). The patched RTL was synthesized from the spare kinds alone, the router's netlist
+update took it into release 1.3's routed engine as 12 new cells, and
+``tools/map_spares.tcl`` moved each onto a free spare of its function within 25 um of
+the logic that it joins, removed the new cells, and the changed nets were routed again.
+``make eco`` rebuilds it from release 1.3's final engine, which it checks against the
+checksum in ``eco/start.sha256``, and ``make eco-map-bad`` shows the mapping step failing
+when no NOR3 spare is free.
+
+The masks that change are M2 to M7 and the vias V1 to V6: every layer of the merged GDS
+was compared with release 1.3's (``make eco-masks``), and the others, M1, V0, the base
+layers and M8 and M9 among them, are the same shape for shape. ``handoff/engine_spares_1_4.txt``
+is the spare map of release 1.4, with a last column that gives, for each spare, ``free``
+or the function that it takes (``NOR2``, ``FLOP:u_registers.status[12]`` and so on).
+``handoff/engine_spares.txt`` stays release 1.3's map. The spares left free near each
+unit of the spine, from the ECO's floorplan check (``make check-floorplan-eco``):
+
+======================================  ==========================================
+Where                                   Free spares after release 1.4
+======================================  ==========================================
+Groups within 25 um of the intake,      38 buffers, 22 inverters, 201 logic cells,
+threshold table and register file (26)  of 38, 26 and 208 in release 1.3
+Engine, every group (37)                49 buffers, 33 inverters, 289 logic cells,
+                                        75 flops (73 on ``clk``, 2 on ``hclk``)
+Lanes                                   all 336 of each lane
+======================================  ==========================================
+
+Groups 11, 12 and 13 of the foot band (the read path) and 18 and 19 of the spine (the
+state bit, between the intake and the register file) gave the change's cells. A further
+change in the same place finds the rest of those groups, and group 18 has one ``clk``
+flop left.
 
 Power
 =====
@@ -168,8 +205,9 @@ these. Measured drops and power are in the README's table of targets.
 Hand-off files
 ==============
 
-``make handoff`` builds both levels from a clean checkout (``make gds``), writes the views
-and the spare maps, and collects into ``build/handoff/``:
+``make handoff`` builds both levels and release 1.4's change from a clean checkout (``make
+gds``), writes the views and the spare maps, and collects into ``build/handoff/``. The
+engine's files are release 1.4's, made from the change's final database:
 
 ==============================================  ==================================================
 File                                            Contents
@@ -188,7 +226,8 @@ File                                            Contents
 ``lane_{func,shift}.sdc``                       after the clock tree
 ``budgets.txt``                                 the budget table
 ``engine_pins.txt``                             the pin-order file
-``lane_spares.txt``, ``engine_spares.txt``      the spare maps (see "Spare cells")
+``lane_spares.txt``, ``engine_spares.txt``      the spare maps of release 1.3, and release 1.4's
+``engine_spares_1_4.txt``                       with the spares in use (see "Spare cells")
 ``MANIFEST``                                    every file with its size and SHA-256, the commit and
                                                 the verdicts of the sign-off runs that judged it
 ==============================================  ==================================================
@@ -219,9 +258,13 @@ Open items, as ``tb/pending`` lists them:
 
 Known weaknesses:
 
-* The step that maps a change onto free spares is not written, and no metal-only change
-  has been made on release 1.3 yet, so the spare plan is checked by its own rules (reach,
-  capacity, connections) and not by a change.
+* The mapping step chooses spares by wire length to the logic that each cell joins, one
+  cell at a time and then by moves to nearer spares. It does not time its choices. On
+  release 1.4's change the new paths keep at least +136.7 ps of setup and +34.1 ps of
+  hold, but a change on a path with little slack may need a choice by timing.
+* The netlist update reads a cell's function only from the cone that it brings in. A
+  change whose cone needs a kind that no spare has (an XOR, say) would stop the mapping
+  step; synthesis limited to the spare kinds keeps such kinds out of the patched netlist.
 * The spare flops' scan outputs may drive a hold buffer of the chain before the next scan
   input, and a change that takes a flop's QN adds its load to that net.
 * STATUS[3] is set from the candidate buffer's outputs directly, where the other

@@ -183,7 +183,7 @@ of them are in the core domain. Bits that a register does not list read 0 and ig
 ==============  ====================  ======  ============  ============================================================
 Offset          Name                  Access  Reset         Description
 ==============  ====================  ======  ============  ============================================================
-0x000           ID                    RO      0x52524502    Block identifier and version, the same in releases 1.2 and 1.3 (0x52524501 in release 1.1).
+0x000           ID                    RO      0x52524503    Block identifier and version (release 1.4). 0x52524502 in releases 1.2 and 1.3, 0x52524501 in release 1.1.
 0x004           QUEUE_DEPTH           RO      QUEUE_DEPTH   Survivors per query, the value of the ``QUEUE_DEPTH`` parameter (16 to 40).
 0x008           BATCH_LENGTH          RW      32            [7:0] candidates per batch. 0 turns the threshold update off.
 0x00C           MARGIN                RW      0x00000000    FP32 margin added to a query's working threshold at intake.
@@ -208,7 +208,31 @@ Bits     STATUS field      Set when
 [3]      cand_nan          A candidate with tag 0 to 11 and a NaN coarse distance was rejected (from release 1.2 on; reads 0 in 1.1).
 [7:4]    digit error       Lane 0 to 3 decoded a digit byte above 242 in the summed range.
 [11:8]   return tag error  Return bus 0 to 3 delivered a beat with a tag that was not expected.
+[12]     query_held        A candidate with tag 0 to 11 waited at the intake because it did not continue the open query and both query contexts were live (from release 1.4 on; reads 0 before).
 =======  ================  ==============================================================
+
+Bits 31 to 13 of STATUS read 0. STATUS.query_held is set in every cycle in which such a
+candidate waits, whatever the read path does. A candidate that continues the open query,
+or that waits only because read requests are held back (``rd_req_ready`` low), does not set
+it. Which cycles a candidate waits in depends on when a query is handed off, which the
+ports do not show, so the bit is defined from the ports only in these cases. Number the
+queries in the order of their first candidates taken at ``cand_data``.
+
+* It is certain to be set once the first candidate of query n + 3 has been taken after
+  the read request of query n + 2's last candidate was taken at ``rd_req``, while at least
+  three survivor words of query n, its ``surv_last`` word counted, have not been taken,
+  and that stays so for 8 more ``clk`` cycles. The output buffer then still sends query
+  n, so queries n + 1 and n + 2 are live and have ended, and the candidate waits at the
+  intake head. This is the usual case when ``surv_ready`` holds back a query with more
+  than two survivor words. The read request is part of the rule because a last candidate
+  that waits for the read path keeps the next one from the intake head.
+* It is certain to stay clear, from a core reset or from a write that clears it, while the
+  first candidate of every query n + 2 is taken only after query n's ``surv_last`` was
+  taken. At most two queries are then live at a time, and query n + 2 finds one context
+  free.
+* In any other traffic the bit is free. With three or more queries sent back to back, for
+  example, a first candidate can wait for one cycle at a hand-off or not, depending on the
+  return latency.
 
 The counters are 32 bits wide, wrap, and clear only on a core reset. Once every query is out,
 COUNT_CANDIDATES = COUNT_REJECTED + COUNT_REFINED. Register reads have no side effects. A
@@ -265,7 +289,7 @@ A survivor of the query that is not the queue's       Waits at the head of its l
 A candidate when two lanes have a free metadata slot  Round robin over the lanes with a free slot.
 A candidate that would open a third live query        Held at the intake. ``cand_ready`` falls, and at most two
                                                       candidates wait in the port buffer, until the oldest query has
-                                                      been handed off.
+                                                      been handed off. STATUS.query_held is set (release 1.4).
 A NaN candidate while read requests are held back     Taken and rejected in its cycle, as every rejected candidate is,
 (``rd_req_ready`` low)                                because it needs no place in the read request stage.
 Read and write of one metadata RAM entry in one       Cannot happen. A slot is written at request issue and is written

@@ -860,3 +860,83 @@ keeps +17.6 ps on paths that the change does not touch (runs X4 and E33,
 ``runs/eco_1_2.rst``). Synthesized with the rest of the intake in release 1.3, the same
 path keeps +91.9 ps after routing (run E36), against the +35.6 ps of the ECO, because its
 cells are sized and placed with the path and no start cell is fixed.
+
+Query-held flag
+===============
+
+Release 1.4 adds one status flag. STATUS[12] ``query_held`` is set in every ``clk`` cycle
+in which a candidate with tag 0 to 11 is at the intake head, does not continue the open
+query, and finds both query contexts live, whatever the state of the read path. The common
+case is two live queries that have both ended with ``cand_last`` while the older one waits
+for its hand-off, because the output buffer is still sending the query before it. The flag
+tells software that queries are sent faster than they finish. It is sticky and
+write-one-to-clear like the other STATUS bits, a set wins over a clear in the same cycle,
+and a core reset clears it. A candidate that continues the open query, or that waits only
+for the read path (``rd_req_ready`` low), does not set it. ID reads ``0x52524503``. Nothing
+else changes, and the lane does not change. The interface gives the cases in which the
+flag is certain from the ports.
+
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 is release 1.3's engine with this change made in the metal layers alone. The
+RTL change is a patch (``eco/query_held_rtl.patch``) on the intake, the register file and
+the top, applied to a copy of the sources. The intake forms the set term from its own
+conditions (tag valid, not continuing, both contexts live), and the register file widens
+STATUS to 13 bits and moves the ID's version bit 0.
+
+The cone is found as for release 1.2, with the spare cells added. The patched copy is
+synthesized with the engine's script, limited to the kinds of the spare cells (BUF, INV,
+NAND2, NAND3, NOR2, NOR3, AOI22, OAI22, AO32, OA332) and the design's flop and tie kinds.
+The start's flop kinds, chain connections and spare cells, with their tie nets and clocks,
+are put into that netlist, and the router's netlist update, barred from every kind but the
+spares', takes it into release 1.3's routed engine. It proves 6,324 nets equal, keeps every
+start cell, and brings in 12 cells:
+
+==========  =====  ==========================================================================
+Kind        Cells  Where they come from
+==========  =====  ==========================================================================
+Flop        1      ``u_registers.status[12]``, the new state bit
+NAND2       1      STATUS write with data bit 12 (the clear term)
+AOI22       1      hold or set: the bit and not the clear, or the intake's held condition
+NOR2        4      reset into the state bit's D input, the ID read decode, and two ORs of
+                   the read path, each a NOR2 and an INV
+INV         4      the bit for the hold term, the continue term, and the two ORs' outputs
+NOR3        1      the bit 12 term of the STATUS read
+==========  =====  ==========================================================================
+
+Two start cells of the read path (an OAI22 of bit 0 and one of bit 12) keep their inputs and
+drive the new ORs in place of the read data flops. No start cell is removed: the set term
+is a product of two nets that the start already holds. The spares needed are one of each
+kind above, within 25 um of the logic each cell joins, and a ``clk`` spare flop between the
+intake and the register file. The groups there hold seven of each logic kind and 14
+``clk`` flops, so no kind needs a larger stand-in.
+
+The mapping step (``tools/map_spares.tcl``) gives each new cell the free spare of its
+function, or of a larger function with the extra inputs tied (a NAND3 with one input high
+for a NAND2, a NOR3 with one input low for a NOR2, a NAND2 or NOR2 for an inverter), that
+lies within 25 um in each axis of a cell it joins and needs the least wire to all the cells
+it joins: the driver of each input and the readers of its output. It chooses in the order
+of the most placed neighbours, moves each choice to a nearer free spare while that
+shortens the wires, and stops, naming the kind, when no free spare is within reach. The
+state bit's flop holds the bit itself, its D input takes the synchronous reset as every
+core register does, and its readers take QN through the spare inverter. It keeps its
+place in the chain and its clock.
+
+Bound on the rerouted nets
+--------------------------
+
+A metal-only change adds no cell, so its sign-off holds cells added, removed, resized and
+moved to 0 and bounds the rerouted nets from the mapped change:
+
+* nets whose pins change: 22 signal nets, 11 new ones between the taken spares and the
+  two rewired start cells and 11 start nets that gain or lose a pin (the chain net that the
+  flop's QN drives among them);
+* the tie nets of the 5 groups that the change touches: 10;
+* two nets for each spare buffer on a hold path: none, since the new paths keep at least
+  +34 ps of hold at the fast corner;
+* neighbours that the router moves aside: about 0.55 a net, from release 1.2's run X4 (63
+  neighbours beside 116 rerouted nets of its record), 18 for 32 nets.
+
+That gives 50 nets. Run M5 reroutes 31: the 30 nets whose pins changed (one tie net of
+each of groups 12 and 19 keeps its pins) and one neighbour, none of them a clock net.

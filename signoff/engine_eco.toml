@@ -125,7 +125,7 @@ start = "$build/engine/final/engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 reason = "a metal-only change: spare cells of release 1.3 take the change's logic, and only wires and vias change"
 
-# Goals of the change (the specification's "Metal-only change of release 1.4")
+# Goals of the change (the specification's "Bound on the rerouted nets")
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -144,4 +144,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 50
