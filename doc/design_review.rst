@@ -403,7 +403,7 @@ release 1.4's patched testbench, and the make targets are those of this reposito
      - The set term comes from the intake's own conditions: tag 0 to 11, not continuing
        the open query, both contexts live, whatever the read path. The batch update is
        not part of the request.
-     - +test=query_held
+     - +test=query_changes, its ``query_held`` phase
    * - MO-3
      - The bench checks STATUS exactly at the end of every run. A third query's first
        candidate can wait one cycle at a hand-off, depending on return latency, so
@@ -412,9 +412,10 @@ release 1.4's patched testbench, and the make targets are those of this reposito
      - The interface states when bit 12 is certain from the ports and that it is free
        otherwise. The bench checks it exactly where certain and accepts either value only
        where free.
-     - +test=query_held (certain set), +test=query_spacing and +test=read_path_held
-       (certain clear), +test=query_held_reads (free while the read path holds the last
-       candidate back), every other run (free or clear)
+     - +test=query_changes, its ``query_held`` phase (certain set) and ``query_spacing``
+       phase (certain clear); +test=backpressure, its ``read_path_held`` phase (certain
+       clear) and ``query_held_reads`` phase (free while the read path holds the last
+       candidate back); every other run (free or clear)
    * - MO-4
      - The spare check requires every spare input on a tie net, every output open, flop D
        on the low tie and QN to one scan input; one taken NAND3 and one taken flop fail

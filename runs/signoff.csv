@@ -15,6 +15,22 @@ engine,setup_slack_ns,0.071439
 engine,synth_cells,37335
 engine,timed_endpoints,60483
 engine,wire_length_um,694443
+engine_eco,bench_ahb_max_wait_cycles,16
+engine_eco,bench_load_lost_cycles,149
+engine_eco,bench_refine_msps,848
+engine_eco,cell_area_um2,7921.55
+engine_eco,core_area_um2,106429
+engine_eco,die_area_um2,106622
+engine_eco,excepted_endpoints,2316
+engine_eco,exceptions,17
+engine_eco,hold_slack_ns,0.003119
+engine_eco,max_delays_ns,10.943
+engine_eco,period_ns,0.943
+engine_eco,power_mw,236.222
+engine_eco,setup_slack_ns,0.071425
+engine_eco,synth_cells,44675
+engine_eco,timed_endpoints,60485
+engine_eco,wire_length_um,695250
 lane,bench_ahb_max_wait_cycles,16
 lane,bench_load_lost_cycles,149
 lane,bench_refine_msps,848
