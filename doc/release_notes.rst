@@ -2,6 +2,83 @@
 Weidena-RRE release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's engine with one change request made in the metal layers alone,
+as a block owner makes a change after the base layers of a tape-out are fixed. It is
+candidate commit 3897b9e, not yet signed off on a release checkout (README, Release 1.4). The lane is release 1.3's. No cell of the engine is added,
+removed, resized or moved: the change's twelve cells are spare cells of release 1.3, and
+only the wires and vias of M2 to M7 change. Release 1.3 stays buildable from its own
+commit, and from this one, since ``rtl/`` still holds its function and ``make`` builds
+release 1.3's engine as the change's start.
+
+What changed since 1.3
+----------------------
+
+* STATUS[12] ``query_held`` is set while a candidate waits at the intake because both
+  query contexts are live. It is sticky and write-one-to-clear, a set wins over a clear in
+  the same cycle, and a core reset clears it. The interface says when it is certain from
+  the ports. ID reads ``0x52524503``.
+* The change is a patch in ``eco/`` on release 1.3's RTL and bench, applied by make to a
+  copy. The testbench gains four phases, each after a core reset at the end of a run,
+  since sign-off allows twelve runs: ``query_held`` and ``query_spacing`` in
+  ``query_changes``, ``read_path_held`` and ``query_held_reads`` in ``backpressure``. It
+  checks bit 12 wherever the interface makes it certain and expects the new ID; the
+  register file's unit test gains two bad copies.
+* ``tools/map_spares.tcl`` maps each cell of a change onto the nearest free spare of its
+  function within 25 um, and fails naming the kind when none is free (``make
+  eco-map-bad``). The scan map and target steps carry the spare cells, and synthesis can be
+  held to the spare kinds (``SYNTH_ONLY_CELLS``).
+* The floorplan and spare check takes the change's list of taken spares (``make
+  check-floorplan-eco``, with its bad input), and the hand-off gains release 1.4's spare
+  map, ``handoff/engine_spares_1_4.txt``, with a use column.
+* ``signoff/engine_eco.toml`` signs the change off with the engine's limits, ``[frozen]``
+  on release 1.3's final engine with base layers kept, and goals of no cell added,
+  removed, resized or moved and at most 50 rerouted nets.
+
+======================================  ======================  ======================
+Figure                                  Release 1.3 (E36, L24)  Release 1.4 (M5, L24)
+======================================  ======================  ======================
+Engine setup and hold slack, sign-off   +71.4, +3.1 ps          +71.4, +3.1 ps
+Lane setup and hold slack, sign-off     +24.5, +2.9 ps          +24.5, +2.9 ps
+Flat timing, setup and hold             +21.4, +3.1 ps          +21.4, +3.1 ps
+Change paths, setup (slow), hold        none                    +136.7 ps, +34.1 ps
+Cells added, removed, resized, moved    none                    0, 0, 0, 0
+Nets rerouted                           none                    31 (bound 50)
+Masks that change                       none                    M2 to M7, V1 to V6
+Spares in use, engine                   0 of 532                12 of 532
+Free spares near the intake             38, 26, 208             38, 22, 201
+(buffers, inverters, logic)
+Placed cells, assembled engine          133,159 (1,876 spare)   133,159 (1,876 spare)
+Hold cells, assembled engine            4,541                   4,541
+Engine mean clock arrival, slow         424.7 ps                424.8 ps (budget table)
+SLVT share, lane and engine             11.2%, 5.2%             11.2%, 5.2%
+IR drop VDD, lane + engine              0.66% + 1.76%           0.66% + 1.76%
+IR drop VSS, lane + engine              0.74% + 1.24%           0.74% + 1.24%
+Engine power with lanes (estimate)      236.2 mW                236.2 mW
+Scan chains, longest                    681 flops               681 flops
+======================================  ======================  ======================
+
+Release 1.3 figures are those of E36 and L24 with S-L20 and S-E15; release 1.4 figures those
+of M5 and L24 with S-L22 and S-X5, and of the project's own checks on them
+(``runs/eco_1_4.rst``, ``runs/release.rst``).
+
+Known weaknesses of 1.4
+-----------------------
+
+The known weaknesses of release 1.3 stand, but for the mapping step, which now exists.
+These are new:
+
+* The mapping step chooses spares by wire length and does not time its choices. The new
+  paths keep +136.7 ps of setup and +34.1 ps of hold, but a change on a path with little
+  slack may need a choice by timing.
+* The bench checks bit 12 as certain 1 in one phase (``query_held`` in
+  ``query_changes``), because the interface makes it certain only where query n + 3's
+  first candidate follows the read request of query n + 2's last. In the other
+  multi-query runs it is free: at the end of ``query_changes`` and ``backpressure`` the
+  RTL has set it, unchecked. An RTL copy that never sets the bit fails only that phase.
+
 Release 1.3
 ===========
 

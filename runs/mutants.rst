@@ -363,3 +363,22 @@ four-state check passed as before, since its testbench reads only records 0 to 3
 Not run: gate simulation of the new testbench, since this build folder holds no netlist,
 and the sign-off runs with ``--release``. ``make check-cases`` fails until the regenerated
 ``tests/cases`` are committed, because it compares them with the committed files.
+
+Release 1.4: the draws on the patched engine
+-------------------------------------------
+
+Release 1.4's sign-off configuration (``signoff/engine_eco.toml``) runs the mutants check
+on the patched RTL and the patched testbench (``make eco-sources``). Its review draws were
+made one at a time, with no other run on the machine:
+
+* ``--seed 1`` (``signoff run signoff/engine_eco.toml --only mutants --seed 1 -j 14``,
+  10 minutes): 29 of 30 caught in the draw of all logic, 20 of 20 in the control draw
+  (mutant 106 set aside by the check's rule and redrawn). The one survivor is mutant 5,
+  ``rre_fp32_add.sv:146`` in lane 3 (bit 5 of the result exponent stuck at 0 in the test
+  for a zero exponent), the same place as seed 1's mutant 5 of release 1.3, whose fate
+  above stands: the adder's unit bench catches it and the ports do not. The draw hit
+  ``engine_intake.sv`` (mutant 11) and ``engine_registers.sv`` (mutant 14), two of the
+  change's modules, and the bench caught both.
+* ``--seed 2`` to ``--seed 4``: not yet run on the folded bench. An earlier ``--seed 2`` on
+  the 16-run bench, run beside another draw, was stopped when the machine ran out of
+  memory, so its fates are not recorded.

@@ -115,6 +115,14 @@ S-L20  lane    sign-off   +24.5     0         +2.9       0         0      553   
 S-E15  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --record, E36 with lanes of L24
 S-L21  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --release on d0c407d
 S-E16  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --release on d0c407d
+M1     engine  eco route  n/a       n/a       n/a        0         0      2,329       46,407        n/a         n/a    n/a             n/a                   12 spares taken, their outputs left open
+M2     engine  eco route  n/a       n/a       n/a        0         0      2,329       46,407        n/a         n/a    n/a             n/a                   supply nets counted: spares mid-die
+M3     engine  eco route  n/a       n/a       n/a        0         0      2,329       46,407        n/a         n/a    n/a             n/a                   every pin of a net counted
+M4     engine  flat       +21.4     0         +3.1       0         0      2,329       46,407        n/a         5.2%   424.7           n/a                   one cell at a time; 32 nets rerouted
+M5     engine  flat       +21.4     0         +3.1       0         0      2,329       46,407        n/a         5.2%   424.8           n/a                   moves to nearer spares; 31 nets (release 1.4)
+S-L22  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --record, L24
+S-E17  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --record, E36, start of release 1.4
+S-X5   engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.8           n/a                   FAIL design only (16 runs), --record, M5
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -130,8 +138,8 @@ Records
   E20 to E23.
 * ``release.rst``: the release builds and their runs, S-L9, S-E8, S-L10 and S-E9 of
   release 1.0, S-L12, S-E11, S-L13 and S-E12 of release 1.1, and S-L14, S-X1, S-L15,
-  S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4 of release 1.2, and S-L18 to S-L21,
-  S-E15 and S-E16 of release 1.3.
+  S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4 of release 1.2, S-L18 to S-L21,
+  S-E15 and S-E16 of release 1.3. Release 1.4's release runs are not yet made.
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
@@ -140,6 +148,9 @@ Records
 * ``eco_1_2.rst``: the ECO runs X1 to X4 of release 1.2 on release 1.1's engine (E33),
   with ``engine_eco.png`` and ``engine_eco_zoom.png``, which draw X4's added, rewired and
   removed cells and the wires of its nets.
+* ``eco_1_4.rst``: the metal-only runs M1 to M5 of release 1.4 on release 1.3's engine
+  (E36), with ``engine_eco_1_4.png`` and ``engine_eco_1_4_zoom.png``, which draw M5's taken
+  spares and rerouted nets.
 
 Pictures: ``engine_units.png`` shows the engine of release 1.3 (layout E36, sign-off run
 S-E15) with the lanes of L24, and ``lane_units.png`` the lane of L24 (S-L20,
