@@ -377,8 +377,10 @@ made one at a time, with no other run on the machine:
   ``rre_fp32_add.sv:146`` in lane 3 (bit 5 of the result exponent stuck at 0 in the test
   for a zero exponent), the same place as seed 1's mutant 5 of release 1.3, whose fate
   above stands: the adder's unit bench catches it and the ports do not. The draw hit
-  ``engine_intake.sv`` (mutant 11) and ``engine_registers.sv`` (mutant 14), two of the
-  change's modules, and the bench caught both.
+  ``engine_intake.sv`` (mutants 11 and 110) and ``engine_registers.sv`` (mutants 14 and
+  96), two of the change's modules, and the bench caught all four; mutant 27 in
+  ``engine.sv`` (``query_live[1]`` stuck at 1 where the threshold table reads it) was proved
+  equivalent by the check.
 * ``--seed 2`` to ``--seed 4``: not yet run on the folded bench. An earlier ``--seed 2`` on
   the 16-run bench, run beside another draw, was stopped when the machine ran out of
   memory, so its fates are not recorded.
