@@ -425,3 +425,17 @@ project; CI runs it in the project's own folder. The DRC decks ran on sampled wi
 markers of rules that stock blocks break too are not judged (25,023 in 9 rules in the
 lane, 229,832 in 12 rules in the engine). The engine's run lists the six surviving
 mutants of ``runs/mutants.rst`` as notes.
+
+Release 1.4: release runs in progress
+-------------------------------------
+
+A release run on a clean checkout of commit 3897b9e (in the folder where the sign-off
+command finds the lock, with empty build and home folders) built both levels and release
+1.4's change to GDS in 8.9 minutes, with final DEFs equal byte for byte to L24, E36 and M5
+(SHA-256 ``1d4a01ba...``, ``f879c010...`` and ``273de393...``), and ``make handoff``
+passed. ``signoff lock`` gave LOCK PASS (0 of 33 locked files missing or changed). In
+``make signoff SIGNOFF_FLAGS=--release THREADS=14``, S-L23 (lane) gave SIGNOFF PASS with 30
+checks passed, ``lock`` among them, and S-E18 (the base engine) SIGNOFF PASS with 31.
+S-X7, the run of release 1.4's engine, had not ended when the session's time ran out, and
+the own checks, bad inputs, unit tests and mask comparison of that build did not run, so
+release 1.4 is not signed off yet.
