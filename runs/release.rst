@@ -436,6 +436,8 @@ command finds the lock, with empty build and home folders) built both levels and
 passed. ``signoff lock`` gave LOCK PASS (0 of 33 locked files missing or changed). In
 ``make signoff SIGNOFF_FLAGS=--release THREADS=14``, S-L23 (lane) gave SIGNOFF PASS with 30
 checks passed, ``lock`` among them, and S-E18 (the base engine) SIGNOFF PASS with 31.
-S-X7, the run of release 1.4's engine, had not ended when the session's time ran out, and
-the own checks, bad inputs, unit tests and mask comparison of that build did not run, so
-release 1.4 is not signed off yet.
+S-X7, the run of release 1.4's engine, gave SIGNOFF PASS with 32 checks passed (``frozen``
+and ``goals`` among them; ``antenna`` and ``faults`` not applicable). The own checks that
+``make signoff`` runs after the three runs, the bad inputs, the unit tests and the mask
+comparison of that build had not ended when the session's time ran out, so their results
+on this build are not recorded and release 1.4 is not yet declared.
