@@ -102,10 +102,9 @@ specification (Credit loop and return FIFO) gives the ready rule.
 Clocks and resets
 =================
 
-``clk`` (943 ps) enters at the spine foot. ``hclk`` (2.5 ns) is asynchronous to ``clk``,
-and ``clk`` must be at least one eighth of ``hclk``'s frequency for the core-reset guard
-on the register port (the functional clocks give a ratio of 2.7). In scan shift both
-clocks run at 10 ns.
+``clk`` (943 ps) enters at the spine foot. ``hclk`` (2.5 ns) is asynchronous to ``clk``.
+The period of ``hclk`` must lie between one and eight ``clk`` periods (the functional
+clocks give 2.7). In scan shift both clocks run at 10 ns.
 
 ``rst_n`` may fall and rise at any time relative to ``clk`` and must stay low for at least
 4 ``clk`` cycles with the clock running. The memory controller must drop the returns of

@@ -32,7 +32,7 @@ Port          Dir    Width  Description
 ============  =====  =====  ==========================================================
 clk           in     1      Core clock, 943 ps. South edge, at the spine foot.
 rst_n         in     1      Core reset, active low, asynchronous to ``clk``. Hold it low for at least 4 ``clk`` cycles. South edge, beside ``clk``.
-hclk          in     1      Fabric clock, 2.5 ns, asynchronous to ``clk``. West edge.
+hclk          in     1      Fabric clock, 2.5 ns, asynchronous to ``clk``. Its period lies between one and eight ``clk`` periods. West edge.
 ahb_hresetn   in     1      Fabric reset, active low, released on an ``hclk`` edge. Used directly as the synchronous reset of the ``hclk`` domain. West edge.
 ============  =====  =====  ==========================================================
 
@@ -101,7 +101,7 @@ Port            Dir    Width  Reset   Description
 surv_valid      out    1      0       Registered. A survivor word is offered.
 surv_ready      in     1              The receiver takes the word.
 surv_data       out    64     None    [27:0] record index, [31:28] query tag, [63:32] refined distance (FP32).
-surv_last       out    1      0       The word is the last of its query.
+surv_last       out    1      None    The word is the last of its query.
 ==============  =====  =====  ======  ==============================================================
 
 AHB-Lite slave
@@ -156,22 +156,22 @@ The south edge follows the memory controller's pin order, from west to east:
 
 #. The four return buses, interleaved bit by bit. The group has 266 positions, and each
    position holds the same bit of lanes 0, 1, 2 and 3, in that order from west to east. The
-   positions run ``data[0]`` to ``data[255]``, ``tag[0]`` to ``tag[7]``, ``valid``,
-   ``ready`` (1,064 pins). ``clk`` and then ``rst_n`` sit in the middle of the group, after
-   position 132 (``data[132]``), on the spine's centreline.
+   positions run ``valid``, ``ready``, ``tag[0]`` to ``tag[7]``, ``data[0]`` to
+   ``data[255]`` (1,064 pins). ``clk`` and then ``rst_n`` sit in the middle of the group, after
+   position 132 (``data[122]``), on the spine's centreline.
 #. Read requests: ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr[0]`` to ``[34]``,
    ``rd_req_tag[0]`` to ``[7]`` (45 pins).
-#. Candidates: ``cand_valid``, ``cand_ready``, ``cand_data[0]`` to ``[63]``, ``cand_last``
+#. Candidates: ``cand_valid``, ``cand_ready``, ``cand_last``, ``cand_data[0]`` to ``[63]``
    (67 pins).
 #. Query loads: ``query_valid``, ``query_ready``, ``query_addr[0]`` to ``[9]``,
    ``query_data[0]`` to ``[255]`` (268 pins).
-#. Survivors: ``surv_valid``, ``surv_ready``, ``surv_data[0]`` to ``[63]``, ``surv_last``
+#. Survivors: ``surv_valid``, ``surv_ready``, ``surv_last``, ``surv_data[0]`` to ``[63]``
    (67 pins).
 
 The west edge holds, from south to north, the AHB group (``hclk``, ``ahb_hresetn``,
-``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``,
-``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each bus from bit 0, 88
-pins) and then the test group (``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[43]``,
+``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``,
+``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each bus from bit 0, 88
+pins) and then the test group (``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[43]``,
 ``scan_out[0]`` to ``[43]``, 90 pins).
 
 Registers
@@ -191,7 +191,7 @@ Offset          Name                  Access  Reset         Description
 0x014           RECORD_BASE_HI        RW      0             [2:0] holds bits [34:32] of the record base.
 0x018           STATUS                RW1C    0             Sticky flags, below. Writing 1 to a bit clears it.
 0x040 + 4s      THRESHOLD[s]          RW      0x7F800000    Programmed threshold of slot s, s = 0 to 11 (FP32).
-0x080           COUNT_CANDIDATES      RO      0             Candidates with a valid tag taken at the port.
+0x080           COUNT_CANDIDATES      RO      0             Candidates with a valid tag taken by the intake.
 0x084           COUNT_REJECTED        RO      0             Candidates rejected at intake, without a read, NaN distances included.
 0x088           COUNT_REFINED         RO      0             Records finished by the lanes, survived or dropped.
 0x08C           COUNT_DROPPED         RO      0             Records dropped in the lanes against the working threshold.
@@ -271,13 +271,15 @@ A query load to the slot of a live query              Held in the port buffer. `
                                                       wait behind it, until that query has been handed off.
 A query load to a slot that is not live, and a        The order is free. Load a query's tables, and see them taken,
 candidate that opens a query on that slot             before you send its first candidate.
-A query load with an invalid slot, beat or table      Taken at the port, nothing written, STATUS.load_invalid set.
+A query load with an invalid slot, beat or table      Taken at the port at once, even when its slot is live, nothing
+                                                      written, STATUS.load_invalid set.
 An AHB write of THRESHOLD[s] and a batch-boundary     No conflict. The programmed and the working thresholds are
 update of the working threshold of a query on s       separate registers. The write affects the next query opened on s.
                                                       A query opened at the edge where the core performs the write
                                                       takes the old value.
 An AHB write of MARGIN, BATCH_LENGTH or               Which candidates see the new value is free. Change these while
-RECORD_BASE while a query is live                     no query is live.
+RECORD_BASE while a query is live                     no query is live. After a BATCH_LENGTH write, where the next
+                                                      batch boundary falls is free.
 A STATUS bit set and cleared by a write in the same   The set wins and the bit stays 1.
 cycle
 A counter read while it counts                        The value at the ``clk`` edge where the core performs the read.

@@ -88,8 +88,8 @@ Beat        Bytes           Contents
 ==========  ==============  ============================================================
 0 to 3      0 to 31         Digit bytes of dimensions 0 to 639.
 4           0 to 25         Digit bytes of dimensions 640 to 769. Dimensions 768 and 769 (digits 3 and 4 of byte 25) are padding and are not summed.
-4           26 to 27        Scale (FP16).
-4           28 to 29        Offset (FP16).
+4           26 to 27        Scale (FP16, byte 26 holds bits [7:0]).
+4           28 to 29        Offset (FP16, byte 28 holds bits [7:0]).
 4           30 to 31        Reserved, not read.
 ==========  ==============  ============================================================
 
@@ -157,7 +157,8 @@ output order, threshold update) uses the unsigned order of
    ord(x) = x[31] ? ~x : (x | 0x80000000)
 
 so -0 sorts below +0, negative values below positive ones, and a NaN with sign 0 above
-+infinity. A NaN with sign 1 sorts below -infinity.
++infinity. A NaN with sign 1 sorts below -infinity. An FP32 subnormal operand of a compare
+reads as a zero of its sign.
 
 * A record is dropped in its lane when ord(r) > ord(working threshold of its query).
 * A candidate is rejected at intake when its coarse distance c is a NaN (exponent all ones,
@@ -215,12 +216,15 @@ and MARGIN, refreshing them in turn with one FP32 adder (14 sums, one a cycle). 
 candidate that opens a query is compared with its slot's sum, and the query's working sum
 copies that sum on the same edge, so the programmed threshold applies from the first
 candidate. A write of THRESHOLD or MARGIN is acknowledged on the AHB only after every sum
-has been refreshed with the new value (18 core cycles), so every candidate taken at the
-port after the write's response sees it. A working sum that follows a batch update lags it
+has been refreshed with the new value (18 core cycles), so every query opened after the
+write's response starts from the new value. Which candidates of a live query see a new
+MARGIN is free (interface, "Cases where requests meet").
+A working sum that follows a batch update lags it
 by at most 17 cycles, and until then the larger, older sum applies, which can only reject
 fewer candidates.
 
-The batch is counted at the port. After every BATCH_LENGTH candidates with a valid tag
+The batch is counted as the intake takes candidates.
+After every BATCH_LENGTH candidates with a valid tag
 (counted over all queries), the engine looks at the sorted queue. If the queue holds
 survivors of query q and its last entry is occupied, q's working threshold becomes that
 entry's distance. BATCH_LENGTH = 0 turns the update off. Because the queue fills as
@@ -269,8 +273,8 @@ send its first candidate.
 
 * A load to the slot of a live query is held, and ``query_ready`` falls, until that query
   has been handed off. Loads behind it wait too.
-* A load with slot 12 or above, beat 5 or above, or table 5 or above is taken at the port,
-  writes nothing and sets STATUS.load_invalid.
+* A load with slot 12 or above, beat 5 or above, or table 5 or above is taken at the port
+  at once, even when its slot is live, writes nothing and sets STATUS.load_invalid.
 * A table write takes the table's only port for one cycle. The lane pops no return beat in
   that cycle, so the refinement of every lane waits one cycle for each row loaded while it
   runs.
@@ -294,8 +298,10 @@ spine is in reset from edge F + 3 and each lane from edge F + 4. The ports there
 transfers one edge before the logic behind them is in reset, and no port takes a transfer
 while that logic is in reset. Hold ``rst_n`` low for at least 4 ``clk`` cycles.
 
-A core reset clears the whole core domain, configuration and counters included, and every
-query, read and survivor in flight is lost. The memory controller must drop the returns of
+A core reset clears every register of the core domain, configuration and counters
+included, and every query, read and survivor in flight is lost. The query tables keep their
+rows, and a load taken up to edge F + 2 is either written or lost.
+The memory controller must drop the returns of
 every read request that it accepted before ``rst_n`` rises. After ``rst_n`` rises, ready
 and valid stay low until the synchronizer releases (two or three edges later), and the core
 takes a transfer from the first cycle in which a port shows ready again. The interface
@@ -318,12 +324,12 @@ acknowledge has not arrived when the core reset is seen on the ``hclk`` side, en
 ERROR. The core takes requests again only 32 ``clk`` cycles after its reset ends, and keeps
 its ready flag low until then. A request raised on the ``hclk`` side from a stale view of that
 flag, as the core reset began, is then seen to fail and withdrawn with ERROR before the core
-takes any request, so an access that ends with ERROR is never performed. The guard assumes
-that ``hclk`` is no slower than 8 ``clk`` periods (2.5 ns against 943 ps is 2.7). After its
+takes any request, so an access that ends with ERROR is never performed. After its
 reset the core also ignores a request that is already high until it has seen it low, so an
 access is never performed twice. After a fabric reset the ``hclk`` side raises a
 new request only after it has seen the acknowledge low for 4 ``hclk`` cycles in a row, so a
-stale acknowledge is never taken for a new one.
+stale acknowledge is never taken for a new one. Both guards need the period of ``hclk`` to
+lie between one and eight ``clk`` periods (2.5 ns against 943 ps is 2.7).
 
 Clocks, modes and test
 ======================
