@@ -312,17 +312,27 @@ FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl F
   > $(RELEASE)/flat_$(1)_$(2)$(5).log 2>&1
 
 .PHONY: flat-timing
-flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds $(ECO)/rerouted.txt
-	$(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) && ) true
-	$(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) && ) true
-	$(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) && ) true
-	grep -h -E "^Flat timing|^worst slack|^tns|^Lane pin-group|^FAIL|^Change" $(RELEASE)/flat_*.log
+# Every corner and mode is timed and reported before the target fails on any of them.
+FLAT_LOGS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(RELEASE)/flat_$(corner)_$(mode).log))
 
-# Show the lane pin-group check failing on a returns minimum that no spine meets
+flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds $(ECO)/rerouted.txt
+	status=0; \
+	  $(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) || status=1; ) \
+	  $(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; ) \
+	  $(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) || status=1; ) \
+	  grep -h -E "^Flat|^worst slack|^tns|^Lane pin-group|^FAIL|^Change" $(FLAT_LOGS); \
+	  exit $$status
+
+# Show the lane pin-group check failing on a returns minimum that no spine meets, and the
+# slack check failing on setup and hold uncertainties larger than any slack
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	! $(call FLAT_RUN,fast,func,$$(FAST_LIB_FILES),FLAT_QUIET=1 FLAT_BUDGETS=$(CURDIR)/tests/cases/lane_budgets_tight.tcl,_bad)
 	grep -E "^FAIL u_lane[0-3] returns in_min" $(RELEASE)/flat_fast_func_bad.log
+	! $(call FLAT_RUN,slow,func,$$(SLOW_LIB_FILES),FLAT_QUIET=1 FLAT_EXTRA_SDC=$(CURDIR)/tests/cases/flat_uncertainty_bad.sdc,_slack_bad)
+	grep -E "^FAIL flat (setup|hold) slack" $(RELEASE)/flat_slow_func_slack_bad.log
+	grep -q "^FAIL flat setup slack" $(RELEASE)/flat_slow_func_slack_bad.log
+	grep -q "^FAIL flat hold slack" $(RELEASE)/flat_slow_func_slack_bad.log
 
 # Clock skew and insertion delay at the lane boundary, one corner a session, from the
 # final files as they stand

@@ -56,11 +56,32 @@ set memories [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
+# Add the bad input's constraints, when given
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  source $::env(FLAT_EXTRA_SDC)
+}
+
 # Report worst slack and total negative slack
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# Judge the worst setup and hold slack. A slack that is not a finite number means that
+# no path was timed, which fails too.
+set slack_failures 0
+foreach {side name} {max setup min hold} {
+  set slack [worst_slack -$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    puts "FAIL flat $name slack, corner $corner, mode $mode: no timed path ($slack)"
+    incr slack_failures
+  } elseif {$slack < 0} {
+    puts [format "FAIL flat %s slack, corner %s, mode %s: %.1f ps" $name $corner $mode $slack]
+    incr slack_failures
+  } else {
+    puts [format "Flat %s slack, corner %s, mode %s: %.1f ps" $name $corner $mode $slack]
+  }
+}
 
 # Report the paths across each lane's boundary
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
@@ -263,6 +284,13 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 if {$failures > 0} {
   puts "Lane pin-group budgets, corner $corner, mode $mode: FAIL ($failures)"
+} else {
+  puts "Lane pin-group budgets, corner $corner, mode $mode: PASS"
+}
+
+# Fail on either check
+if {$slack_failures > 0 || $failures > 0} {
+  puts "Flat timing, corner $corner, mode $mode: FAIL"
   exit 1
 }
-puts "Lane pin-group budgets, corner $corner, mode $mode: PASS"
+puts "Flat timing, corner $corner, mode $mode: PASS"
