@@ -147,36 +147,25 @@ $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typic
 lane-views: $(LANE_VIEWS)/lane.lef
 
 # Engine sources and settings
+# Engine sources: release 1.3's RTL and testbench with the patches in eco/ applied to a
+# copy, which the engine's synthesis, testbench, unit tests and sign-off read
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ENGINE_DESIGN := $(ECO_SOURCES)/designs/engine_eco.json
+
 ENGINE := $(BUILD)/engine
 ENGINE_RESULTS := $(ENGINE)/results/asap7/engine/base
-ENGINE_RTL ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv))
+ENGINE_RTL ?= $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(wildcard rtl/*.sv)))
 ENGINE_FLOW = $(call flow,engine,VERILOG_FILES="$(abspath $(ENGINE_RTL))" LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
   LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(1))
 ENGINE_SETTINGS := flow/engine/config.mk flow/common/stages.mk tools/tools.mk
 ENGINE_FLOORPLAN := flow/engine/outline.tcl flow/engine/pins.tcl flow/engine/macros.tcl \
   flow/engine/post_floorplan.tcl flow/engine/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 
-# Metal-only change of release 1.4 on release 1.3's routed engine: the patches in eco/
-# are applied to a copy of the sources, the patched RTL is synthesized from the kinds of
-# the spare cells alone, and the change takes spare cells of the start layout
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_ENGINE := $(ECO)/engine
-ECO_RESULTS := $(ECO_ENGINE)/results/asap7/engine/base
-ECO_VIEWS := $(ECO_ENGINE)/views
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ENGINE_RTL))
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
-  WORK_HOME=$(CURDIR)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(ECO_RTL))" \
-  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE)/final/lane.gds $(2)
-
-# Release 1.4's engine, which the hand-off and the checks of the final layout take
-RELEASE := $(ECO_ENGINE)
-RELEASE_RESULTS := $(ECO_RESULTS)
-RELEASE_VIEWS := $(ECO_VIEWS)
-RELEASE_FLOW = $(call ECO_FLOW,$(ECO_ENGINE),$(1))
-
 # Engine synthesis, with the lanes as cells of their abstract
+$(ENGINE_RTL): $(ECO_SOURCES)/patched ;
+
 $(ENGINE)/synth.sum: $(ENGINE_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
     $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
 	$(checksum)
@@ -297,30 +286,29 @@ $(ENGINE_VIEWS)/engine_slow.lib $(ENGINE_VIEWS)/engine_fast.lib $(ENGINE_VIEWS)/
 engine-views: $(ENGINE_VIEWS)/engine.lef
 
 # The intake path at the slow corner on the final engine, from the candidate head
-# registers, with the ECO's timing report and no ECO list
+# registers, with the change report's script and no list of taken cells
 .PHONY: intake-path
-intake-path: $(RELEASE)/final/engine.gds
-	$(call RELEASE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow \
-	  ECO_REPORT_DB=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(RELEASE)/final/engine.spef) \
-	  > $(RELEASE)/intake_path.log 2>&1
-	grep -A4 -E "^Design:|^Intake path" $(RELEASE)/intake_path.log
+intake-path: $(ENGINE)/final/engine.gds
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=slow \
+	  ECO_REPORT_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(ENGINE)/final/engine.spef) \
+	  > $(ENGINE)/intake_path.log 2>&1
+	grep -A4 -E "^Design:|^Intake path" $(ENGINE)/intake_path.log
 
 # Flat timing of the assembled engine, one corner and mode a session
 FLAT_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/flat_timing.tcl FLAT_CORNER=$(1) MODE=$(2) \
-  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
-  FLAT_CHANGE='$(CURDIR)/$(RELEASE)/eco_cells.txt $(CURDIR)/$(ECO)/rerouted.txt' $(4)) \
-  > $(RELEASE)/flat_$(1)_$(2)$(5).log 2>&1
+  FLAT_LIBS='$(3)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final $(4)) \
+  > $(ENGINE)/flat_$(1)_$(2)$(5).log 2>&1
 
 .PHONY: flat-timing
 # Every corner and mode is timed and reported before the target fails on any of them.
-FLAT_LOGS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(RELEASE)/flat_$(corner)_$(mode).log))
+FLAT_LOGS := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(ENGINE)/flat_$(corner)_$(mode).log))
 
-flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds $(ECO)/rerouted.txt
+flat-timing: $(ENGINE)/final/engine.gds $(LANE)/final/lane.gds
 	status=0; \
 	  $(foreach mode,func shift,$(call FLAT_RUN,slow,$(mode),$$(SLOW_LIB_FILES)) || status=1; ) \
 	  $(foreach mode,func shift,$(call FLAT_RUN,typical,$(mode),$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; ) \
 	  $(foreach mode,func shift,$(call FLAT_RUN,fast,$(mode),$$(FAST_LIB_FILES)) || status=1; ) \
-	  grep -h -E "^Flat|^worst slack|^tns|^Lane pin-group|^FAIL|^Change" $(FLAT_LOGS); \
+	  grep -h -E "^Flat|^worst slack|^tns|^Lane pin-group|^FAIL" $(FLAT_LOGS); \
 	  exit $$status
 
 # Show the lane pin-group check failing on a returns minimum that no spine meets, and the
@@ -328,17 +316,17 @@ flat-timing: $(RELEASE)/final/engine.gds $(LANE)/final/lane.gds $(ECO)/rerouted.
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	! $(call FLAT_RUN,fast,func,$$(FAST_LIB_FILES),FLAT_QUIET=1 FLAT_BUDGETS=$(CURDIR)/tests/cases/lane_budgets_tight.tcl,_bad)
-	grep -E "^FAIL u_lane[0-3] returns in_min" $(RELEASE)/flat_fast_func_bad.log
+	grep -E "^FAIL u_lane[0-3] returns in_min" $(ENGINE)/flat_fast_func_bad.log
 	! $(call FLAT_RUN,slow,func,$$(SLOW_LIB_FILES),FLAT_QUIET=1 FLAT_EXTRA_SDC=$(CURDIR)/tests/cases/flat_uncertainty_bad.sdc,_slack_bad)
-	grep -E "^FAIL flat (setup|hold) slack" $(RELEASE)/flat_slow_func_slack_bad.log
-	grep -q "^FAIL flat setup slack" $(RELEASE)/flat_slow_func_slack_bad.log
-	grep -q "^FAIL flat hold slack" $(RELEASE)/flat_slow_func_slack_bad.log
+	grep -E "^FAIL flat (setup|hold) slack" $(ENGINE)/flat_slow_func_slack_bad.log
+	grep -q "^FAIL flat setup slack" $(ENGINE)/flat_slow_func_slack_bad.log
+	grep -q "^FAIL flat hold slack" $(ENGINE)/flat_slow_func_slack_bad.log
 
 # Clock skew and insertion delay at the lane boundary, one corner a session, from the
 # final files as they stand
 BOUNDARY_RUN = $(call LANE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/lane_boundary_clock.tcl FLAT_CORNER=$(1) \
-  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(RELEASE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
-  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(RELEASE)/lane_boundary_$(1)$(4).log 2>&1
+  FLAT_LIBS='$(2)' FLAT_ENGINE=$(CURDIR)/$(ENGINE)/final FLAT_LANE=$(CURDIR)/$(LANE)/final \
+  FLAT_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(3)) > $(ENGINE)/lane_boundary_$(1)$(4).log 2>&1
 
 .PHONY: lane-boundary lane-boundary-bad
 lane-boundary:
@@ -346,13 +334,13 @@ lane-boundary:
 	  $(call BOUNDARY_RUN,slow,$$(SLOW_LIB_FILES)) || status=1; \
 	  $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)) || status=1; \
 	  $(call BOUNDARY_RUN,fast,$$(FAST_LIB_FILES)) || status=1; \
-	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(RELEASE)/lane_boundary_$(corner).log); \
+	  grep -h -E "^Lane boundary|^FAIL|^OPEN" $(foreach corner,slow typical fast,$(ENGINE)/lane_boundary_$(corner).log); \
 	  exit $$status
 
 # Show the check failing with lane 0's clock made late, at the corner that passes without it
 lane-boundary-bad:
 	! $(call BOUNDARY_RUN,typical,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS),LANE_BOUNDARY_SDC=$(CURDIR)/tests/cases/lane_clock_late.sdc,_bad)
-	grep -E "^FAIL u_lane0 skew" $(RELEASE)/lane_boundary_typical_bad.log
+	grep -E "^FAIL u_lane0 skew" $(ENGINE)/lane_boundary_typical_bad.log
 
 .PHONY: engine-gds
 engine-gds: $(ENGINE)/final/engine.gds
@@ -364,7 +352,7 @@ CORNERS := slow typical fast
 HANDOFF_LANE_VIEWS := $(HANDOFF)/lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/lane_$(corner).lib)
 HANDOFF_ENGINE_VIEWS := $(HANDOFF)/engine.lef $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).lib) \
   $(HANDOFF)/engine_pins.txt $(HANDOFF)/budgets.txt
-HANDOFF_SPARES := $(HANDOFF)/lane_spares.txt $(HANDOFF)/engine_spares.txt $(HANDOFF)/engine_spares_1_4.txt
+HANDOFF_SPARES := $(HANDOFF)/lane_spares.txt $(HANDOFF)/engine_spares.txt
 HANDOFF_ITEMS := $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES) $(HANDOFF)/lane.odb $(HANDOFF)/engine.odb \
   $(HANDOFF)/engine.gds $(HANDOFF)/lane.v $(HANDOFF)/engine.v \
   $(foreach level,lane engine,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
@@ -376,11 +364,11 @@ $(HANDOFF)/lane.odb: $(LANE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.odb: $(RELEASE_RESULTS)/6_final.odb
+$(HANDOFF)/engine.odb: $(ENGINE_RESULTS)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.gds: $(RELEASE)/final/engine.gds
+$(HANDOFF)/engine.gds: $(ENGINE)/final/engine.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -388,7 +376,7 @@ $(HANDOFF)/lane.v: $(LANE)/final/lane.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine.v: $(RELEASE)/final/engine.v
+$(HANDOFF)/engine.v: $(ENGINE)/final/engine.v
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -397,7 +385,7 @@ $(HANDOFF)/lane_%.spef: $(LANE)/final/lane.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF)/engine_%.spef: $(RELEASE)/final/engine.spef
+$(HANDOFF)/engine_%.spef: $(ENGINE)/final/engine.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -410,11 +398,11 @@ $(HANDOFF)/lane_%.lib: $(LANE_VIEWS)/lane_%.lib
 	@mkdir -p $(dir $@)
 	{ echo "/* Generated by make lane-views (flow/lane/views.tcl) from the routed lane */"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine.lef: $(RELEASE_VIEWS)/engine.lef
+$(HANDOFF)/engine.lef: $(ENGINE_VIEWS)/engine.lef
 	@mkdir -p $(dir $@)
 	{ echo "# Generated by make engine-views (flow/engine/views.tcl) from the routed engine"; sed '1{/generated-by:/d}' $<; } > $@
 
-$(HANDOFF)/engine_%.lib: $(RELEASE_VIEWS)/engine_%.lib
+$(HANDOFF)/engine_%.lib: $(ENGINE_VIEWS)/engine_%.lib
 	@mkdir -p $(dir $@)
 	{ echo "/* Generated by make engine-views (flow/engine/views.tcl) from the routed engine */"; sed '1{/generated-by:/d}' $<; } > $@
 
@@ -423,7 +411,7 @@ $(LANE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl constrai
     constraints/lane_func.sdc constraints/lane_shift.sdc FORCE
 	$(checksum)
 
-$(RELEASE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
+$(ENGINE)/handoff.sum: scripts/handoff_corner.tcl scripts/handoff_sdc.tcl scripts/handoff_pins.tcl \
     constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc FORCE
 	$(checksum)
 
@@ -440,12 +428,12 @@ $(LANE)/handoff/arrival.txt: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb \
 	$(call HANDOFF_CORNER,LANE,lane,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
-$(RELEASE)/handoff/arrival.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
+$(ENGINE)/handoff/arrival.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
 	@mkdir -p $(dir $@)
-	$(call HANDOFF_CORNER,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call HANDOFF_CORNER,RELEASE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
-	$(call HANDOFF_CORNER,RELEASE,engine,fast,$$(FAST_LIB_FILES))
+	$(call HANDOFF_CORNER,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call HANDOFF_CORNER,ENGINE,engine,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	$(call HANDOFF_CORNER,ENGINE,engine,fast,$$(FAST_LIB_FILES))
 	cat $(foreach corner,$(CORNERS),$(dir $@)arrival_$(corner).txt) > $@
 
 # Constraints of each mode as the timer holds them after the tree, all corners loaded
@@ -459,16 +447,16 @@ $(HANDOFF)/lane_%.sdc: $(LANE)/handoff.sum $(LANE_RESULTS)/6_final.odb $(foreach
 	@mkdir -p $(LANE)/handoff
 	$(call HANDOFF_SDC,LANE,lane,$*,$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS))
 
-$(HANDOFF)/engine_%.sdc: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb \
+$(HANDOFF)/engine_%.sdc: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb \
     $(foreach corner,$(CORNERS),$(HANDOFF)/engine_$(corner).spef $(LANE_VIEWS)/lane_$(corner).lib)
-	@mkdir -p $(RELEASE)/handoff
-	$(call HANDOFF_SDC,RELEASE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
+	@mkdir -p $(ENGINE)/handoff
+	$(call HANDOFF_SDC,ENGINE,engine,$*,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
 
 # Engine pins in the memory controller's order, from the final layout
-$(HANDOFF)/engine_pins.txt: $(RELEASE)/handoff.sum $(RELEASE_RESULTS)/6_final.odb
-	@mkdir -p $(RELEASE)/handoff
-	$(call RELEASE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(RELEASE_RESULTS)/6_final.odb \
-	  HANDOFF_PINS=$(CURDIR)/$@) > $(RELEASE)/handoff/pins.log 2>&1
+$(HANDOFF)/engine_pins.txt: $(ENGINE)/handoff.sum $(ENGINE_RESULTS)/6_final.odb
+	@mkdir -p $(ENGINE)/handoff
+	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl HANDOFF_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb \
+	  HANDOFF_PINS=$(CURDIR)/$@) > $(ENGINE)/handoff/pins.log 2>&1
 
 # Spare maps: the lane's in its own frame, the engine's own spares, then every lane's
 $(HANDOFF)/lane_spares.txt: $(LANE_RESULTS)/6_final.odb scripts/handoff_spares.tcl
@@ -481,23 +469,16 @@ $(HANDOFF)/engine_spares.txt: $(ENGINE_RESULTS)/6_final.odb $(HANDOFF)/lane_spar
 	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_spares.tcl HANDOFF_DB=$(CURDIR)/$< \
 	  HANDOFF_LANE_SPARES=$(CURDIR)/$(HANDOFF)/lane_spares.txt HANDOFF_SPARES=$(CURDIR)/$@) > $(ENGINE)/handoff/spares.log 2>&1
 
-# Spare map of release 1.4, with the spares that the change took
-$(HANDOFF)/engine_spares_1_4.txt: $(RELEASE_RESULTS)/6_final.odb $(HANDOFF)/lane_spares.txt scripts/handoff_spares.tcl
-	@mkdir -p $(dir $@) $(RELEASE)/handoff
-	$(call RELEASE_FLOW,do-script SCRIPT=$(CURDIR)/scripts/handoff_spares.tcl HANDOFF_DB=$(CURDIR)/$< HANDOFF_RELEASE="release 1.4" \
-	  HANDOFF_LANE_SPARES=$(CURDIR)/$(HANDOFF)/lane_spares.txt HANDOFF_SPARES_TAKEN=$(CURDIR)/$(RELEASE)/eco_cells.txt \
-	  HANDOFF_SPARES=$(CURDIR)/$@) > $(RELEASE)/handoff/spares.log 2>&1
-
 # Budget table of both levels
-$(RELEASE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
+$(ENGINE)/handoff/budgets.sum: scripts/handoff_budgets.tcl constraints/lane_budgets.tcl FORCE
 	$(checksum)
 
-$(HANDOFF)/budgets.txt: $(RELEASE)/handoff/budgets.sum \
+$(HANDOFF)/budgets.txt: $(ENGINE)/handoff/budgets.sum \
     $(HANDOFF)/lane_func.sdc $(HANDOFF)/engine_func.sdc $(HANDOFF)/lane.lef $(HANDOFF)/engine.lef \
-    $(LANE)/handoff/arrival.txt $(RELEASE)/handoff/arrival.txt
+    $(LANE)/handoff/arrival.txt $(ENGINE)/handoff/arrival.txt
 	BUDGET_TABLE=$@ BUDGET_LANE_SDC=$(HANDOFF)/lane_func.sdc BUDGET_LANE_LEF=$(HANDOFF)/lane.lef \
 	  BUDGET_LANE_ARRIVAL=$(LANE)/handoff/arrival.txt BUDGET_ENGINE_SDC=$(HANDOFF)/engine_func.sdc \
-	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(RELEASE)/handoff/arrival.txt \
+	  BUDGET_ENGINE_LEF=$(HANDOFF)/engine.lef BUDGET_ENGINE_ARRIVAL=$(ENGINE)/handoff/arrival.txt \
 	  tclsh scripts/handoff_budgets.tcl
 
 # Collect, write the manifest and check the hand-off
@@ -520,27 +501,21 @@ handoff-update: $(HANDOFF_LANE_VIEWS) $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES)
 	cp $^ handoff/
 
 # Both levels to GDS, then their sign-off runs, the lane first
-.PHONY: gds signoff signoff-lane signoff-engine signoff-eco
-gds: lane-gds lane-views engine-gds eco
+.PHONY: gds signoff signoff-lane signoff-engine
+gds: lane-gds lane-views engine-gds
 
 # SIGNOFF_FLAGS adds options to both runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-engine signoff-eco
-	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-final check-floorplan-eco check-totals intake-path \
+signoff: signoff-lane signoff-engine
+	$(MAKE) flat-timing lane-boundary check-floorplan check-floorplan-final check-totals intake-path \
 	  scan-shift hold-census four-state four-state-bad
 
 signoff-lane: lane-gds $(HANDOFF_LANE_VIEWS) $(HANDOFF)/lane_spares.txt
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
-signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS) $(HANDOFF)/engine_spares.txt
+signoff-engine: engine-gds signoff-lane $(HANDOFF_ENGINE_VIEWS) $(HANDOFF)/engine_spares.txt $(ENGINE_DESIGN)
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
-
-# The metal-only change's engine, after the base engine's run, whose final layout is its
-# start
-signoff-eco: eco signoff-engine $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_SPARES) $(ECO_SOURCES)/designs/engine_eco.json
-	signoff run signoff/engine_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS)
-
 
 # Early sign-off: constraints and taps of the placed layouts
 EARLY_DEFS := $(LANE_RESULTS)/3_place.def $(ENGINE_RESULTS)/3_place.def
@@ -557,7 +532,7 @@ early: early-lane early-engine
 early-lane: $(LANE_RESULTS)/3_place.def
 	signoff run signoff/lane.toml -j $(THREADS) -D build=$(BUILD) --early $<
 
-early-engine: $(ENGINE_RESULTS)/3_place.def
+early-engine: $(ENGINE_RESULTS)/3_place.def $(ENGINE_DESIGN)
 	signoff run signoff/engine.toml -j $(THREADS) -D build=$(BUILD) --early $<
 
 # Equivalence of the lane's routed netlist with the RTL, scan outputs taken off
@@ -573,12 +548,12 @@ CENSUS_RUN = $(call $(1)_FLOW,do-script SCRIPT=$(CURDIR)/scripts/hold_census.tcl
   > $($(1))/hold_census_$(3).log 2>&1
 
 .PHONY: hold-census
-hold-census: $(LANE)/final/lane.gds $(RELEASE)/final/engine.gds
+hold-census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
 	$(call CENSUS_RUN,LANE,lane,slow,$$(SLOW_LIB_FILES))
 	$(call CENSUS_RUN,LANE,lane,fast,$$(FAST_LIB_FILES))
-	$(call CENSUS_RUN,RELEASE,engine,slow,$$(SLOW_LIB_FILES))
-	$(call CENSUS_RUN,RELEASE,engine,fast,$$(FAST_LIB_FILES))
-	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(RELEASE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
+	$(call CENSUS_RUN,ENGINE,engine,slow,$$(SLOW_LIB_FILES))
+	$(call CENSUS_RUN,ENGINE,engine,fast,$$(FAST_LIB_FILES))
+	grep -h -E "^Hold census|^Placed cells|^Hold cells|^Reference:" $(foreach level,$(LANE) $(ENGINE),$(foreach corner,slow fast,$(level)/hold_census_$(corner).log))
 
 # Floorplan, scan and spare targets of both levels, placed and final
 # The kit's slow Liberty of the spare cells prices the loads of their tie cells.
@@ -643,22 +618,26 @@ pictures-spares: $(LANE)/final/lane.def $(ENGINE)/final/engine.def
 	python3 scripts/unit_picture.py engine $(ENGINE)/final/engine.def --spares --lane-def $(LANE)/final/lane.def \
 	  --lane-lef $(LANE_VIEWS)/lane.lef --out runs/engine_spares.png
 
-# Generated test inputs equal what their generator writes now
+# Generated test inputs equal what their generator writes now, in the checkout and in the
+# patched copy
 .PHONY: check-cases
-check-cases:
+check-cases: $(ECO_SOURCES)/patched
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
+	rm -rf $(ECO)/cases && cp -r $(ECO_SOURCES) $(ECO)/cases
+	cd $(ECO)/cases && python3 model/make_cases.py
+	diff -r $(ECO_SOURCES)/tests/cases $(ECO)/cases/tests/cases
 
-# Testbench runs in the simulator, outside the sign-off command
+# Testbench runs of the patched copy in the simulator, outside the sign-off command
 .PHONY: bench
-bench:
-	tests/run_bench.sh
+bench: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && BENCH_BUILD=$(CURDIR)/$(BUILD)/bench tests/run_bench.sh
 
 # SLVT share of each level and the IR-drop sum of both, after both sign-off runs
 .PHONY: check-totals check-totals-bad
 check-totals:
-	python3 scripts/check_totals.py --engine-netlist $(RELEASE)/final/engine.v --engine-report $(BUILD)/signoff/engine_eco/report.json
+	python3 scripts/check_totals.py --engine-netlist $(ENGINE)/final/engine.v --engine-report $(BUILD)/signoff/engine/report.json
 
 # Show the check failing on a netlist with too many SLVT cells
 check-totals-bad:
@@ -666,8 +645,8 @@ check-totals-bad:
 
 # Shift a pattern through every scan chain of both final netlists
 .PHONY: scan-shift scan-shift-bad
-scan-shift: $(LANE)/final/lane.v $(RELEASE)/final/engine.v
-	ENGINE_NETLIST=$(RELEASE)/final/engine.v scripts/scan_shift.sh all
+scan-shift: $(LANE)/final/lane.v $(ENGINE)/final/engine.v
+	ENGINE_NETLIST=$(ENGINE)/final/engine.v scripts/scan_shift.sh all
 
 # Show the shift check failing on a lane netlist with one scan connection cut
 scan-shift-bad: $(LANE)/final/lane.v
@@ -700,23 +679,23 @@ census: $(LANE)/final/lane.gds $(ENGINE)/final/engine.gds
 UNIT := $(BUILD)/unit
 
 .PHONY: status-unit status-unit-bad intake-unit intake-unit-bad
-status-unit:
-	UNIT_BUILD=$(UNIT)/status tests/run_status_unit.sh
+status-unit: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(UNIT)/status tests/run_status_unit.sh
 
-# Show the unit test failing on three bad register files: a clear that wins over a set,
-# a query count that loses bit 9 of its sum, and a request taken before it was seen low
-status-unit-bad:
-	UNIT_BUILD=$(UNIT)/status_bad tests/run_status_unit.sh bad
-	UNIT_BUILD=$(UNIT)/status_bad tests/run_status_unit.sh bad-count
-	UNIT_BUILD=$(UNIT)/status_bad tests/run_status_unit.sh bad-arm
+# Show the unit test failing on five bad register files: a clear that wins over a set, a
+# query count that loses bit 9 of its sum, a request taken before it was seen low, a
+# query-held bit that a core reset leaves set, and one whose clear wins over its set
+status-unit-bad: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && for mode in bad bad-count bad-arm bad-held bad-held-clear; do \
+	  UNIT_BUILD=$(CURDIR)/$(UNIT)/status_bad tests/run_status_unit.sh $$mode || exit 1; done
 
 # The lane of every read against the round robin over the lanes with a free slot, and
 # its failure on four copies that each never take one place of it
-intake-unit:
-	UNIT_BUILD=$(UNIT)/intake tests/run_intake_unit.sh
+intake-unit: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(UNIT)/intake tests/run_intake_unit.sh
 
-intake-unit-bad:
-	UNIT_BUILD=$(UNIT)/intake_bad tests/run_intake_unit.sh bad
+intake-unit-bad: $(ECO_SOURCES)/patched
+	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(UNIT)/intake_bad tests/run_intake_unit.sh bad
 
 # Unit tests of the lane's adder, return FIFO, metadata RAM and beat control, each with its
 # bad copies
@@ -758,28 +737,20 @@ lane-unit-bad:
 # Four-state check of the engine, and its failure on a return FIFO whose grant history
 # has no reset, which must leave a control output unknown
 FOUR_STATE_BAD := build/verif/four_state_bad
+FOUR_STATE_SOURCES = $(filter-out %/lane_return_fifo.sv,$(ENGINE_RTL)) $(ECO_SOURCES)/tb/bench_pkg.sv
 
 .PHONY: four-state four-state-bad
-four-state:
-	tools/four_state.sh
+four-state: $(ECO_SOURCES)/patched
+	tools/four_state.sh $(FOUR_STATE_SOURCES) $(ECO_SOURCES)/rtl/lane_return_fifo.sv
 
-four-state-bad:
+four-state-bad: $(ECO_SOURCES)/patched
 	mkdir -p $(FOUR_STATE_BAD)/input
 	cp tests/cases/four_state_return_fifo.sv $(FOUR_STATE_BAD)/input/lane_return_fifo.sv
-	@if FOUR_STATE_CACHE=$(FOUR_STATE_BAD) tools/four_state.sh $(FOUR_STATE_BAD)/input/lane_return_fifo.sv; then \
+	@if FOUR_STATE_CACHE=$(FOUR_STATE_BAD) tools/four_state.sh $(FOUR_STATE_SOURCES) $(FOUR_STATE_BAD)/input/lane_return_fifo.sv; then \
 	  echo "four-state-bad: FAIL (the check passed a return FIFO without its reset)"; exit 1; fi
 	@if grep -q "unknown control output" $(FOUR_STATE_BAD)/four_state.log; then \
 	  echo "four-state-bad: PASS (the check failed on an unknown control output)"; \
 	else echo "four-state-bad: FAIL (the check failed, but not on an unknown control output)"; exit 1; fi
-
-ECO_START_CHECK = scripts/check_eco_start.sh $(ENGINE)/final/engine.def eco/start.sha256
-
-# Kinds of the engine's spare cells, with the register and tie kinds that the patched
-# netlist keeps and the lanes it instantiates
-ECO_SPARE_KINDS := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx4_ASAP7_75t_SL \
-  NAND2x2_ASAP7_75t_SL NOR2x2_ASAP7_75t_SL NAND3x2_ASAP7_75t_SL NOR3x2_ASAP7_75t_SL AOI22x1_ASAP7_75t_SL \
-  OAI22x1_ASAP7_75t_SL AO32x2_ASAP7_75t_SL OA332x2_ASAP7_75t_SL
-ECO_SYNTH_KINDS := $(ECO_SPARE_KINDS) DFFHQN* TIEHI* TIELO* ICGx1_ASAP7_75t_R lane
 
 # Patched copy of the sources
 $(ECO)/sources.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/* tests/*.sh tests/*.f sim/*.sv) designs/engine.json FORCE
@@ -795,198 +766,6 @@ $(ECO_SOURCES)/patched: $(ECO)/sources.sum
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/patched
 
-# Synthesis of the patched RTL with the engine's script and settings, limited to the
-# spare kinds
-$(ECO)/synth.sum: $(ECO_SOURCES)/patched $(ECO_RTL) constraints/engine_func.sdc tools/synth.tcl $(ENGINE_SETTINGS) \
-    $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib FORCE
-	$(checksum)
-
-$(ECO)/synth/engine.v: $(ECO)/synth.sum
-	$(call ECO_FLOW,$(ECO)/synth,do-synthesis SYNTH_ONLY_CELLS="$(ECO_SYNTH_KINDS)")
-	cp $(ECO)/synth/results/asap7/engine/base/1_2_yosys.v $@
-
-.PHONY: eco-synth
-eco-synth: $(ECO)/synth/engine.v
-
-# The start must be release 1.3's final engine, byte for byte
-.PHONY: eco-start eco-start-bad
-eco-start: $(ENGINE)/final/engine.def
-	$(ECO_START_CHECK)
-
-# Show the start check failing on a final DEF with one component moved by a site
-eco-start-bad: $(ENGINE)/final/engine.def
-	mkdir -p $(ECO)
-	perl -pe 'if (!$$moved && s/ PLACED \( (\d+) / " PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' $< > $(ECO)/start_bad.def
-	! scripts/check_eco_start.sh $(ECO)/start_bad.def eco/start.sha256
-
-# Scan flops, chains and spare cells of the start, and the patched netlist with them
-$(ECO)/scan_map.txt: $(ENGINE_RESULTS)/6_final.odb flow/eco/scan_map.tcl
-	$(ECO_START_CHECK)
-	$(call ENGINE_FLOW,do-script SCRIPT=$(CURDIR)/flow/eco/scan_map.tcl ECO_START_DB=$(CURDIR)/$< \
-	  ECO_SCAN_MAP=$(CURDIR)/$@) > $(ECO)/scan_map.log 2>&1
-
-$(ECO)/target.sum: $(ECO)/synth/engine.v $(ECO)/scan_map.txt flow/eco/target.tcl FORCE
-	$(checksum)
-
-$(ECO)/target.odb: $(ECO)/target.sum
-	$(call ECO_FLOW,$(ECO)/synth,do-script SCRIPT=$(CURDIR)/flow/eco/target.tcl ECO_SYNTH_NETLIST=$(CURDIR)/$(ECO)/synth/engine.v \
-	  ECO_SCAN_MAP=$(CURDIR)/$(ECO)/scan_map.txt ECO_TARGET_DB=$(CURDIR)/$@) > $(ECO)/target.log 2>&1
-
-$(ECO_RTL): $(ECO_SOURCES)/patched ;
-
-# The change on the routed start: the netlist update, the mapping onto spares and the
-# incremental route, then fill, the final report and the GDS as the engine's
-ECO_SPARE_REACH := 25
-ECO_RUN = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
-  ECO_START_DB=$(CURDIR)/$(ENGINE_RESULTS)/6_final.odb ECO_TARGET_DB=$(CURDIR)/$(ECO)/target.odb \
-  ECO_NETLIST_TCL=$(CURDIR)/tools/eco_netlist.tcl ECO_MAP_TCL=$(CURDIR)/tools/map_spares.tcl \
-  ECO_SPARE_KINDS="$(ECO_SPARE_KINDS)" ECO_SPARE_REACH=$(ECO_SPARE_REACH) $(1))
-
-$(ECO)/route.sum: $(ECO)/target.sum $(ENGINE)/final/engine.def flow/eco/eco.tcl tools/eco_netlist.tcl tools/map_spares.tcl \
-    $(ENGINE_SETTINGS) FORCE
-	$(checksum)
-
-$(ECO_RESULTS)/5_route.odb: $(ECO)/route.sum $(ECO)/target.odb
-	$(ECO_START_CHECK)
-	rm -rf $(ECO_RESULTS) $(ECO_ENGINE)/logs $(ECO_ENGINE)/reports
-	mkdir -p $(ECO_RESULTS) $(ECO_ENGINE)/logs/asap7/engine/base
-	cp $(ENGINE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(call ECO_RUN,ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/logs/asap7/engine/base/5_2_eco.log 2>&1
-	$(call ECO_FLOW,$(ECO_ENGINE),do-5_3_fillcell do-5_route do-5_route.sdc)
-
-# Show the mapping step failing where a kind has no free spare within reach: every NOR3
-# spare of the engine listed as taken by an earlier change
-.PHONY: eco-map-bad
-eco-map-bad: $(ECO)/target.odb
-	mkdir -p $(ECO)/map_bad/logs
-	if $(call ECO_RUN,ECO_RECORD=$(CURDIR)/$(ECO)/map_bad/eco_cells.txt ECO_SPARES_TAKEN=$(CURDIR)/tests/cases/eco_spares_taken_nor3.txt \
-	  RESULTS_DIR=$(CURDIR)/$(ECO)/map_bad REPORTS_DIR=$(CURDIR)/$(ECO)/map_bad) > $(ECO)/map_bad/eco.log 2>&1; then \
-	  echo "eco-map-bad: FAIL (the mapping step passed with every NOR3 spare taken)"; exit 1; fi
-	@grep -m 1 "MAP FAIL" $(ECO)/map_bad/eco.log
-	@grep -q "MAP FAIL: no free spare of kind NOR3" $(ECO)/map_bad/eco.log && \
-	  echo "eco-map-bad: PASS (the mapping step failed, naming the kind)"
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/engine/pre_final_report.tcl
-	$(call ECO_FLOW,$(ECO_ENGINE),do-finish)
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(LANE)/final/lane.gds
-	$(call ECO_FLOW,$(ECO_ENGINE),do-gds)
-
-$(ECO_ENGINE)/final/engine.gds: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(dir $@)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_ENGINE)/final/engine.def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_ENGINE)/final/engine.v
-	$(call ECO_FLOW,$(ECO_ENGINE),do-extract EXTRACT_DEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.def EXTRACT_SPEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.spef)
-	cp $< $@
-
-$(ECO_ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.v $(ECO_ENGINE)/final/engine.spef: $(ECO_ENGINE)/final/engine.gds ;
-
-.PHONY: eco eco-route
-eco-route: $(ECO_RESULTS)/5_route.odb
-eco: $(ECO_ENGINE)/final/engine.gds eco-views
-
-# Timing through the change's cells, and the intake path, one corner a session
-ECO_REPORT = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/eco/report.tcl CORNERS=$(1) \
-  ECO_REPORT_DB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(CURDIR)/$(ECO_ENGINE)/final/engine.spef \
-  ECO_RECORD=$(CURDIR)/$(ECO_ENGINE)/eco_cells.txt) > $(ECO_ENGINE)/report_$(1).log 2>&1
-
-.PHONY: eco-report
-eco-report: $(ECO_ENGINE)/final/engine.gds
-	$(call ECO_REPORT,slow)
-	$(call ECO_REPORT,fast)
-	grep -h -A12 -E "^Design:|^Through the ECO" $(ECO_ENGINE)/report_slow.log $(ECO_ENGINE)/report_fast.log | grep -v "^$$"
-
-# Design description of the ECO's engine, pointing at the patched copy
-$(ECO_SOURCES)/designs/engine_eco.json: $(ECO_SOURCES)/patched scripts/eco_design.py
+# Design description of the engine for its sign-off, pointing at the patched copy
+$(ENGINE_DESIGN): $(ECO_SOURCES)/patched scripts/eco_design.py
 	python3 scripts/eco_design.py $(ECO_SOURCES)/designs/engine.json $(ECO_SOURCES) $@
-
-# Floorplan, scan and spare targets of the ECO's final engine: taken spares held to the
-# change's connections, free ones to release 1.3's rules, capacity from free spares
-.PHONY: check-floorplan-eco check-floorplan-eco-bad
-check-floorplan-eco: $(ECO_RESULTS)/6_final.odb check-floorplan-final-lane
-	CHECK_SPARES_TAKEN=$(ECO_ENGINE)/eco_cells.txt CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt \
-	  $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk)
-
-# Show the check failing on a copy with a taken spare's input put back on its tie net and
-# a free spare driving that input's old net: exactly those two items must fail
-check-floorplan-eco-bad: $(ECO_RESULTS)/6_final.odb check-floorplan-final-lane
-	@mkdir -p $(SPARES_BAD)
-	SPARES_BAD_DB=$< SPARES_BAD_TAKEN=$(ECO_ENGINE)/eco_cells.txt SPARES_BAD_OUT=$(SPARES_BAD)/eco_bad.odb \
-	  $(OPENROAD_EXE) -exit tests/cases/spares_bad_eco.tcl
-	CHECK_SPARES_TAKEN=$(ECO_ENGINE)/eco_cells.txt CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt \
-	  $(call CHECK_FLOORPLAN,engine,$<,flow/engine/config.mk) > $(SPARES_BAD)/eco_good.log 2>&1 || true
-	! CHECK_SPARES_TAKEN=$(ECO_ENGINE)/eco_cells.txt CHECK_BLOCK_CHAINS=$(LANE)/chains_final.txt \
-	  $(call CHECK_FLOORPLAN,engine,$(SPARES_BAD)/eco_bad.odb,flow/engine/config.mk) > $(SPARES_BAD)/eco_bad.log 2>&1
-	$(call FAIL_ITEMS,$(SPARES_BAD)/eco_good.log) > $(SPARES_BAD)/eco_good.items
-	$(call FAIL_ITEMS,$(SPARES_BAD)/eco_bad.log) | comm -13 $(SPARES_BAD)/eco_good.items - > $(SPARES_BAD)/eco_bad.items
-	grep -E "^FAIL|^[0-9]+ passed" $(SPARES_BAD)/eco_bad.log
-	test "$$(wc -l < $(SPARES_BAD)/eco_bad.items)" -eq 2
-	grep -q "^FAIL *taken spares with the change" $(SPARES_BAD)/eco_bad.items
-	grep -q "^FAIL spare logic outputs on no net" $(SPARES_BAD)/eco_bad.items
-
-$(ECO_ENGINE)/eco_cells.txt: $(ECO_RESULTS)/5_route.odb ;
-
-# Views of the ECO's engine, made as the engine's are
-ECO_VIEW = $(call ECO_FLOW,$(ECO_ENGINE),do-script SCRIPT=$(CURDIR)/flow/engine/views.tcl VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
-  VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(ECO_VIEWS)/engine_views.sdc VIEWS_DIR=$(CURDIR)/$(ECO_VIEWS)) \
-  > $(ECO_VIEWS)/views_$(1).log 2>&1
-
-$(ECO_VIEWS)/engine_views.sdc: constraints/engine_func.sdc
-	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
-
-$(ECO)/views.sum: $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/engine_views.sdc flow/engine/views.tcl \
-    $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_typical.lib $(LANE_VIEWS)/lane_fast.lib FORCE
-	$(checksum)
-
-$(ECO_VIEWS)/engine.lef: $(ECO)/views.sum
-	rm -f $@
-	$(call ECO_VIEW,fast,$$(FAST_LIB_FILES))
-	$(call ECO_VIEW,typical,$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(LANE_VIEWS)/lane_typical.lib)
-	$(call ECO_VIEW,slow,$$(SLOW_LIB_FILES))
-
-$(ECO_VIEWS)/engine_slow.lib $(ECO_VIEWS)/engine_fast.lib $(ECO_VIEWS)/engine_typical.lib: $(ECO_VIEWS)/engine.lef ;
-
-.PHONY: eco-views
-eco-views: $(ECO_VIEWS)/engine.lef
-
-# Masks that change: every layer of the ECO's merged GDS against the base engine's
-.PHONY: eco-masks
-eco-masks: $(ECO_ENGINE)/final/engine.gds $(ENGINE)/final/engine.gds
-	$(PYTHON_EXE) scripts/compare_masks.py $(ENGINE)/final/engine.gds $(ECO_ENGINE)/final/engine.gds \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(THREADS) --out $(ECO)/masks.txt
-
-# Nets that the change rerouted, against the start's, with the clock nets among them
-$(ECO)/rerouted.txt: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def scripts/rerouted_nets.py
-	python3 scripts/rerouted_nets.py $(ENGINE)/final/engine.def $(ECO_ENGINE)/final/engine.def \
-	  --change $(ECO_ENGINE)/eco_cells.txt --out $@
-
-# Pictures of the taken spares and the rerouted nets on the ECO's engine, whole and in
-# detail, with the rerouted nets that sign-off counts
-.PHONY: eco-picture
-eco-picture: $(ECO_ENGINE)/final/engine.def $(ENGINE)/final/engine.def $(ECO)/rerouted.txt
-	python3 scripts/unit_picture.py engine $(ECO_ENGINE)/final/engine.def --lane-def $(LANE)/final/lane.def \
-	  --lane-lef $(LANE_VIEWS)/lane.lef --eco $(ECO_ENGINE)/eco_cells.txt --start-def $(ENGINE)/final/engine.def \
-	  --rerouted $(ECO)/rerouted.txt --width 1030 --out runs/engine_eco_1_4.png --zoom-out runs/engine_eco_1_4_zoom.png \
-	  --zoom-scale 8
-
-# The patched testbench in the simulator, the generated test inputs of the patched copy,
-# and the register file's unit test with its bad copies, each run in the patched copy
-.PHONY: eco-bench eco-check-cases eco-status-unit eco-status-unit-bad
-eco-bench: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && BENCH_BUILD=$(CURDIR)/$(ECO)/bench tests/run_bench.sh
-
-eco-check-cases: $(ECO_SOURCES)/patched
-	rm -rf $(ECO)/cases && cp -r $(ECO_SOURCES) $(ECO)/cases
-	cd $(ECO)/cases && python3 model/make_cases.py
-	diff -r $(ECO_SOURCES)/tests/cases $(ECO)/cases/tests/cases
-
-eco-status-unit: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && UNIT_BUILD=$(CURDIR)/$(ECO)/unit tests/run_status_unit.sh
-
-# Show the unit test failing on five bad register files: a clear that wins over a set, a
-# query count that loses bit 9 of its sum, a request taken before it was seen low, a
-# query-held bit that a core reset leaves set, and one whose clear wins over its set
-eco-status-unit-bad: $(ECO_SOURCES)/patched
-	cd $(ECO_SOURCES) && for mode in bad bad-count bad-arm bad-held bad-held-clear; do \
-	  UNIT_BUILD=$(CURDIR)/$(ECO)/unit_bad tests/run_status_unit.sh $$mode || exit 1; done

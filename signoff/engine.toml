@@ -1,6 +1,7 @@
-# Engine top level: sign-off configuration
+# Engine top level: sign-off configuration, on the patched copy of the sources that
+# make eco-sources writes
 include = "signoff/engine.limits.toml"
-design = "designs/engine.json"
+design = "$build/eco/src/designs/engine_eco.json"
 patience = 2
 
 [vars]
