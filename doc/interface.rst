@@ -267,16 +267,34 @@ Case                                                  Outcome
 ====================================================  ==================================================================
 A query load and a refinement read of the same        The write takes the table's port. Every lane pops no beat in that
 table in one cycle                                    cycle and continues in the next.
-A query load to the slot of a live query              Held in the port buffer. ``query_ready`` falls, and later loads
-                                                      wait behind it, until that query has been handed off.
-A query load to a slot that is not live, and a        The order is free. Load a query's tables, and see them taken,
-candidate that opens a query on that slot             before you send its first candidate.
+A query load for slot s and a candidate with tag s   Ordered by the ``clk`` edges at which the two are taken at their
+                                                      ports, a load and a candidate taken at the same edge counting as
+                                                      the load first. A query on s is refined with exactly the rows
+                                                      for s taken before its first candidate. Rows taken after that
+                                                      edge never reach it.
+A query load to the slot of a live query, or to a     Held in the port buffer. ``query_ready`` falls, and later loads
+slot on which an earlier candidate waits to open a    wait behind it, until those queries have been handed off. Rows
+query                                                 taken for a live slot are in force for the next query on that
+                                                      slot sent after them: its first candidate waits at the intake,
+                                                      with ``cand_ready`` falling once the port buffer is full, until
+                                                      they are written.
+A query load to the slot of the open query, before    Ends the open query in the first cycle in which no candidate with
+that query has ended                                  its tag waits at the head of the candidate buffer.
+                                                      STATUS.query_switch is not set. While you keep offering the
+                                                      query's candidates without a gap (``cand_valid`` high), they
+                                                      continue it with the old rows. A candidate with its tag taken
+                                                      after the end opens a new query, with the new rows. Where a
+                                                      query that pauses between its candidates is split is free.
 A query load with an invalid slot, beat or table      Taken at the port at once, even when its slot is live, nothing
                                                       written, STATUS.load_invalid set.
 An AHB write of THRESHOLD[s] and a batch-boundary     No conflict. The programmed and the working thresholds are
 update of the working threshold of a query on s       separate registers. The write affects the next query opened on s.
                                                       A query opened at the edge where the core performs the write
                                                       takes the old value.
+An AHB write of THRESHOLD[s] and a candidate that     After the edge where the core performs the write, the candidate
+would open a query on s before the write's response   waits at the intake until the slot's sum holds the new value (at
+                                                      most 18 ``clk`` cycles), and the query takes the new value. A
+                                                      query takes its working threshold and its sum from one value.
 An AHB write of MARGIN, BATCH_LENGTH or               Which candidates see the new value is free. Change these while
 RECORD_BASE while a query is live                     no query is live. After a BATCH_LENGTH write, where the next
                                                       batch boundary falls is free.

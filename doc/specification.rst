@@ -186,7 +186,8 @@ Opening and ending queries
 A query is opened by its first candidate and ends in order with the candidate stream. You
 end a query by setting ``cand_last`` on its last candidate. A candidate whose tag differs
 from the open query's also ends the open query (before that candidate), sets
-STATUS.query_switch and opens a new query with its own tag. A candidate with tag 12 to 15
+STATUS.query_switch and opens a new query with its own tag. A load for the open query's
+slot ends it too, once no candidate of that query waits at the intake (see Query loads). A candidate with tag 12 to 15
 is dropped, whatever its distance. It gets no read and is not counted in COUNT_CANDIDATES
 or in the batch, its ``cand_last`` is ignored, and it sets STATUS.cand_tag only.
 
@@ -215,7 +216,9 @@ sum THRESHOLD[s] + MARGIN of every slot and the sum of each live query's working
 and MARGIN, refreshing them in turn with one FP32 adder (14 sums, one a cycle). The
 candidate that opens a query is compared with its slot's sum, and the query's working sum
 copies that sum on the same edge, so the programmed threshold applies from the first
-candidate. A write of THRESHOLD or MARGIN is acknowledged on the AHB only after every sum
+candidate. From the edge where the core performs a write of THRESHOLD[s] until the slot's
+sum holds the new value, a candidate that would open a query on s waits at the intake, so
+the query's working threshold and its sum come from one programmed value. A write of THRESHOLD or MARGIN is acknowledged on the AHB only after every sum
 has been refreshed with the new value (18 core cycles), so every query opened after the
 write's response starts from the new value. Which candidates of a live query see a new
 MARGIN is free (interface, "Cases where requests meet").
@@ -269,10 +272,30 @@ Query loads
 
 A query load writes row 5 x ``query_addr[9:6]`` + ``query_addr[5:3]`` of table
 ``query_addr[2:0]`` in all four lanes in the same cycle. Load a query's 25 rows before you
-send its first candidate.
+send its first candidate. Loads and candidates are ordered by the ``clk`` edge at which each
+is taken at its port, and a load taken at the same edge as a candidate counts as the
+earlier. A query on slot s is refined with exactly the rows for s taken before its first
+candidate.
 
-* A load to the slot of a live query is held, and ``query_ready`` falls, until that query
-  has been handed off. Loads behind it wait too.
+* A load for slot s is held, and ``query_ready`` falls once the port buffer is full, while
+  a query on s is live or a candidate taken before the load waits to open a query on s.
+  Loads behind it wait too.
+* A candidate that would open a query on slot s waits at the intake while a load for s
+  taken before it is held, so rows loaded while an earlier query on s is live are in force
+  for the next query on s sent after them.
+* A load for the slot of the open query ends that query in the first cycle in which no
+  candidate with its tag waits at the intake, without setting STATUS.query_switch.
+  Candidates of the query that follow without a gap continue it with the old rows, and a
+  candidate with its tag taken after the end opens a new query with the new rows. This
+  keeps the engine going when you end queries by a change of tag and load the next tables
+  first. Send a query's candidates without a pause, or end it with ``cand_last``, before
+  you load its slot again.
+
+Both port buffers show their second entry to the query-load unit, which keeps, for each
+load in its buffer, the number of waiting candidates that were taken at the port before
+it (0 to 2). A load whose number is 0 came before every waiting candidate, so it holds back
+a query that would open on its slot and ends the open query on its slot; a load with a
+waiting candidate of its slot ahead of it is held for that candidate's query.
 * A load with slot 12 or above, beat 5 or above, or table 5 or above is taken at the port
   at once, even when its slot is live, writes nothing and sets STATUS.load_invalid.
 * A table write takes the table's only port for one cycle. The lane pops no return beat in
@@ -885,7 +908,10 @@ flag is certain from the ports.
 Metal-only change of release 1.4
 --------------------------------
 
-Release 1.4 is release 1.3's engine with this change made in the metal layers alone. The
+Release 1.4 is release 1.3's engine with this change made in the metal layers alone, at
+commit 3897b9e. The engine of the current build takes the same patch into its synthesis
+and is laid out from RTL (``runs/repairs.rst``), so this section and the next describe
+release 1.4's layout only. The
 RTL change is a patch (``eco/query_held_rtl.patch``) on the intake, the register file and
 the top, applied to a copy of the sources. The intake forms the set term from its own
 conditions (tag valid, not continuing, both contexts live), and the register file widens
