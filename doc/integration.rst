@@ -7,26 +7,32 @@ and registers are given in the specification (doc/specification.rst) and the int
 (doc/interface.rst). This guide gives what you need to place it, connect it, and close
 timing and power around it. Figures name the run that made them (``runs/``).
 
-This guide describes release 1.4: release 1.3's engine (layout E36) with one change made
-in the metal layers alone (run M5), and release 1.3's lane (L24). No cell of the engine
-was added, removed, resized or moved, so the outline, the pins and their order, the
-placement, the clock tree, the scan chains and the base layers are release 1.3's, and a
-floorplan built for 1.3 takes 1.4 as it is. For software, release 1.4 behaves as release
-1.3 with one more status flag:
+This guide describes the engine of this build (layout E38) with release 1.3's lane (L24).
+The engine is release 1.3's RTL with two patches, synthesized and laid out again. The
+outline, the pins and their order are release 1.3's, so a floorplan built for 1.3 takes
+this engine as it is, but the placement, the clock tree, the scan chains and every layer
+are new. For software, the engine behaves as release 1.3 with one more status flag and
+three repairs:
 
 * STATUS[12] (``query_held``, RW1C) is set while a candidate waits at the intake because
   both query contexts are live, that is, while queries are sent faster than they finish.
   The interface says when the bit is certain from the ports.
 * ID reads ``0x52524503`` (releases 1.2 and 1.3: ``0x52524502``, release 1.1:
   ``0x52524501``).
+* A query takes its working threshold and its sum from one programmed value: a candidate
+  that would open a query on a slot whose THRESHOLD write is still settling waits at the
+  intake for up to 18 cycles.
+* A query on a slot is refined with exactly the rows taken for that slot before its first
+  candidate, and a load for the slot of a query left open ends that query once no
+  candidate of it waits, so a sender that ends queries by a change of tag and loads the
+  next tables first is not stopped. The interface, "Cases where requests meet", gives the
+  order of loads and candidates.
 * As from release 1.2, a candidate with tag 0 to 11 and a NaN coarse distance, of either
   sign, is rejected at intake without a read, counted in COUNT_REJECTED and flagged in
   STATUS[3] (``cand_nan``).
 
-The engine's LEF is release 1.3's. The Liberty views, the budget table (the engine's mean
-clock arrival at the slow corner moves by 0.1 ps, from the coupling of the rerouted wires)
-and the netlist, parasitics and GDS are new files of this build, and so is the spare map
-of release 1.4.
+The engine's LEF and pin-order file are release 1.3's. The Liberty views, the budget
+table, the spare map and the netlist, parasitics and GDS are new files of this build.
 
 Outline and placement
 =====================
@@ -63,14 +69,14 @@ budget counts from that mean arrival, and the engine's tree balances its registe
 the lanes' clock pins plus the lanes' own insertion delay. Your registers that drive or
 take the engine's ports must therefore be clocked at the engine's clock pin plus the
 engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
-The budget table of release 1.3's build (E36) gives these mean arrivals, counted from the
-engine's clock pins:
+The budget table of this build (E38) gives these mean arrivals, counted from the engine's
+clock pins:
 
 ==========  ==========  ============  ==========
 Clock       Slow        Typical       Fast
 ==========  ==========  ============  ==========
-``clk``     424.7 ps    303.7 ps      235.1 ps
-``hclk``    181.0 ps    134.4 ps      107.2 ps
+``clk``     448.5 ps    322.5 ps      250.7 ps
+``hclk``    217.2 ps    158.4 ps      124.4 ps
 ==========  ==========  ============  ==========
 
 Your side of each path must fit in the rest of the period:
@@ -119,7 +125,7 @@ Scan and test mode
 Full scan over 44 chains, each in one clock domain. Chains 0 to 31 run through 190
 spine flops and then through the lanes (eight a lane, lane n on ``scan_in[8n+7:8n]``),
 chains 32 to 42 through the spine on ``clk``, and chain 43 through the spine's ``hclk``
-domain. The longest chain holds 681 flops (run E36). The spare flops are on the chains of
+domain. The longest chain holds 683 flops (run E38). The spare flops are on the chains of
 their domain, two on ``hclk`` and the rest on ``clk``, so a change that takes one keeps the
 chain order. Hold ``test_mode`` high and ``scan_en`` high
 to shift. ``test_mode`` bypasses the core reset synchronizer and opens every clock gate.
@@ -156,37 +162,19 @@ A metal-only change takes spares as follows, with the cells' places left as they
 #. Route the changed nets incrementally and run the hold rounds and the sign-off of the
    ECO, with ``[frozen]`` keeping the placement and the clock tree.
 
-Release 1.4's change was made this way (specification, "Metal-only change of release
-1.4"). The patched RTL was synthesized from the spare kinds alone, the router's netlist
-update took it into release 1.3's routed engine as 12 new cells, and
-``tools/map_spares.tcl`` moved each onto a free spare of its function within 25 um of
-the logic that it joins, removed the new cells, and the changed nets were routed again.
-``make eco`` rebuilds it from release 1.3's final engine, which it checks against the
-checksum in ``eco/start.sha256``, and ``make eco-map-bad`` shows the mapping step failing
-when no NOR3 spare is free.
-
-The masks that change are M2 to M7 and the vias V1 to V6: every layer of the merged GDS
-was compared with release 1.3's (``make eco-masks``), and the others, M1, V0, the base
-layers and M8 and M9 among them, are the same shape for shape. ``handoff/engine_spares_1_4.txt``
-is the spare map of release 1.4, with a last column that gives, for each spare, ``free``
-or the function that it takes (``NOR2``, ``FLOP:u_registers.status[12]`` and so on).
-``handoff/engine_spares.txt`` stays release 1.3's map. The spares left free near each
-unit of the spine, from the ECO's floorplan check (``make check-floorplan-eco``):
+Release 1.4's change was made this way on release 1.3's engine, at commit 3897b9e
+(``runs/eco_1_4.rst``). This build makes the same change in the RTL and lays the engine
+out again, so every spare of its engine is free. The spares near each unit of the spine,
+from the floorplan check of the final layout (``make check-floorplan-final``):
 
 ======================================  ==========================================
-Where                                   Free spares after release 1.4
+Where                                   Free spares
 ======================================  ==========================================
-Groups within 25 um of the intake,      38 buffers, 22 inverters, 201 logic cells,
-threshold table and register file (26)  of 38, 26 and 208 in release 1.3
-Engine, every group (37)                49 buffers, 33 inverters, 289 logic cells,
-                                        75 flops (73 on ``clk``, 2 on ``hclk``)
+Groups within 25 um of the intake,      35 buffers, 24 inverters, 192 logic cells
+threshold table and register file (24)
+Engine, every group (38)                545 cells, 1.12% of its placed cells
 Lanes                                   all 336 of each lane
 ======================================  ==========================================
-
-Groups 11, 12 and 13 of the foot band (the read path) and 18 and 19 of the spine (the
-state bit, between the intake and the register file) gave the change's cells. A further
-change in the same place finds the rest of those groups, and group 18 has one ``clk``
-flop left.
 
 Power
 =====
@@ -204,9 +192,8 @@ these. Measured drops and power are in the README's table of targets.
 Hand-off files
 ==============
 
-``make handoff`` builds both levels and release 1.4's change from a clean checkout (``make
-gds``), writes the views and the spare maps, and collects into ``build/handoff/``. The
-engine's files are release 1.4's, made from the change's final database:
+``make handoff`` builds both levels from a clean checkout (``make gds``), writes the views
+and the spare maps, and collects into ``build/handoff/``:
 
 ==============================================  ==================================================
 File                                            Contents
@@ -225,8 +212,7 @@ File                                            Contents
 ``lane_{func,shift}.sdc``                       after the clock tree
 ``budgets.txt``                                 the budget table
 ``engine_pins.txt``                             the pin-order file
-``lane_spares.txt``, ``engine_spares.txt``      the spare maps of release 1.3, and release 1.4's
-``engine_spares_1_4.txt``                       with the spares in use (see "Spare cells")
+``lane_spares.txt``, ``engine_spares.txt``      the spare maps (see "Spare cells")
 ``MANIFEST``                                    every file with its size and SHA-256, the commit and
                                                 the verdicts of the sign-off runs that judged it
 ==============================================  ==================================================
@@ -243,27 +229,25 @@ Known weaknesses and open items
 
 Open items, as ``tb/pending`` lists them:
 
-* Placed cells: 133,159 in the assembled engine of release 1.3 (E36 and four lanes of L24)
-  against the specification's about 112,000, of which 1,876 are spare cells. Synthesis and
-  scan stitching give 110,930; repair cells (9,662, of which 3,810 in the engine), hold
-  cells (4,541), port buffers (4,569) and clock cells (1,581) add the rest.
-* Hold cells on the south-edge inputs: 1,696 for 1,213 inputs, 3.7% of the engine's
+* Placed cells: 135,276 in the assembled engine (E38 and four lanes of L24) against the
+  specification's about 112,000, of which 1,889 are spare cells. Synthesis and scan
+  stitching give 111,162; repair cells (10,022, of which 4,170 in the engine), hold cells
+  (6,066), port buffers (4,570) and clock cells (1,567) add the rest.
+* Hold cells on the south-edge inputs: 2,263 for 1,234 inputs, 4.7% of the engine's
   cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
-  424.7 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``).
+  448.5 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``). With 1,251
+  more on scan paths, the engine's hold cells are 7.9% of its cells.
 * Mutants: in the draws of release 1.3, 11 mutants survive the engine bench. Eight are
   caught by unit benches with bad copies of the same change, and three have no test,
   because the interface leaves the values that they change undefined or the gate is
-  redundant (``runs/mutants.rst``).
+  redundant. In S-E22's draw, mutant 102 in the query-load unit's order count also
+  survives, with no case yet (``runs/mutants.rst``).
 
 Known weaknesses:
 
-* The mapping step chooses spares by wire length to the logic that each cell joins, one
-  cell at a time and then by moves to nearer spares. It does not time its choices. On
-  release 1.4's change the new paths keep at least +136.7 ps of setup and +34.1 ps of
-  hold, but a change on a path with little slack may need a choice by timing.
-* The netlist update reads a cell's function only from the cone that it brings in. A
-  change whose cone needs a kind that no spare has (an XOR, say) would stop the mapping
-  step; synthesis limited to the spare kinds keeps such kinds out of the patched netlist.
+* A query whose candidates pause while a load for its slot waits is ended at the pause,
+  and its later candidates form a new query with the new rows. Send a query's candidates
+  without a gap, or end it with ``cand_last``, before you load its slot again.
 * The spare flops' scan outputs may drive a hold buffer of the chain before the next scan
   input, and a change that takes a flop's QN adds its load to that net.
 * STATUS[3] is set from the candidate buffer's outputs directly, where the other

@@ -381,6 +381,42 @@ made one at a time, with no other run on the machine:
   96), two of the change's modules, and the bench caught all four; mutant 27 in
   ``engine.sv`` (``query_live[1]`` stuck at 1 where the threshold table reads it) was proved
   equivalent by the check.
-* ``--seed 2`` to ``--seed 4``: not yet run on the folded bench. An earlier ``--seed 2`` on
-  the 16-run bench, run beside another draw, was stopped when the machine ran out of
-  memory, so its fates are not recorded.
+* ``--seed 2`` to ``--seed 4``: not run on the folded bench, since release 1.4 was not
+  cut. An earlier ``--seed 2`` on the 16-run bench, run beside another draw, was stopped
+  when the machine ran out of memory, so its fates are not recorded.
+
+The engine with the repairs
+---------------------------
+
+``signoff/engine.toml`` now reads the patched copy with the query-held change and the
+repairs of thresholds and query loads, so its mutants check draws from that RTL and runs
+the grown testbench.
+
+===========  ==================  =========================================================
+Run          Caught              Survivors
+===========  ==================  =========================================================
+S-E21        28 of 30, 18 of 20  12 and 90 (``lane_beat_control.sv``), 19 and 102
+                                 (``engine_query_load.sv:62``, the count of waiting
+                                 candidates taken before each load)
+S-E22        29 of 30, 18 of 20  12 and 90, 102
+===========  ==================  =========================================================
+
+Mutants 12 and 90 are those of release 1.3's engine draw, whose fates stand above. Mutant 19
+(``count != 2'd0`` stuck at 1) wraps the count to 3 when a candidate is popped with none
+ahead of the load, and mutant 102 (``candidate_pop`` stuck at 0) keeps the count from
+falling. The bench gained a case for each (phases ``load_before_candidates`` in
+``slot_reuse`` and ``load_behind_candidates`` in ``loads``), and each failed on a copy
+with its change::
+
+   ERROR [cycle 6155] query 3 on slot 5 read before the 2 rows for its slot taken before
+   it were written (query_ready still low)
+   ERROR [cycle 8105] watchdog: 48 of 48 table rows still wait 3000 cycles after they were
+   offered, query_ready 0: the load for slot 7, taken behind waiting candidates of query 0,
+   did not end query 0
+
+S-E22 catches 19. Mutant 102 survives it: the copy made the change at all three places
+where the count of an entry falls, while the draw's mutant changes one of them, for an
+entry that the case's load does not occupy when the candidates are popped. It needs a case
+in which a load waits in the second entry of the load buffer while earlier candidates are
+popped, and then a query on its slot is sent; that case is not yet written
+(``tb/pending``).

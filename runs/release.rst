@@ -440,4 +440,5 @@ S-X7, the run of release 1.4's engine, gave SIGNOFF PASS with 32 checks passed (
 and ``goals`` among them; ``antenna`` and ``faults`` not applicable). The own checks that
 ``make signoff`` runs after the three runs, the bad inputs, the unit tests and the mask
 comparison of that build had not ended when the session's time ran out, so their results
-on this build are not recorded and release 1.4 is not yet declared.
+on this build are not recorded, and release 1.4 was not cut. The next build lays the
+engine out again from RTL with the same change and the repairs of ``runs/repairs.rst``.

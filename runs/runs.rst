@@ -123,6 +123,19 @@ M5     engine  flat       +21.4     0         +3.1       0         0      2,329 
 S-L22  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --record, L24
 S-E17  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --record, E36, start of release 1.4
 S-X5   engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.8           n/a                   FAIL design only (16 runs), --record, M5
+S-X6   engine  sign-off   n/a       n/a       n/a        n/a       n/a    2,329       46,407        n/a         n/a    n/a             n/a                   --only the bench-fed checks: 7 passed, M5, folded bench
+S-L23  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --release on 3897b9e
+S-E18  engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.7           7,922 um2 of cells    PASS, --release on 3897b9e
+S-X7   engine  sign-off   +71.4     0         +3.1       0         0      2,329       46,407        236.2       5.2%   424.8           n/a                   PASS, --release on 3897b9e, M5
+E37    engine  route      +71.1     0         +3.6       0         0      3,007       47,558        n/a         n/a    452.7           n/a                   from RTL with the repairs, first end rule
+E37    engine  flat       +21.4     0         +3.1       0         0      3,007       47,558        n/a         n/a    452.7           n/a                   four lanes of L24; bench case of section 3 fails
+S-L24  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, --record, L24
+S-E19  engine  sign-off   +71.5     0         +3.1       0         0      3,007       47,558        236.5       n/a    452.7           8,022 um2 of cells    FAIL record only (figures not recorded), E37
+E38    engine  route      +61.9     0         +4.8       0         0      3,854       48,524        n/a         n/a    448.5           n/a                   load ends the open query at an idle head
+E38    engine  flat       +21.4     0         +3.1       0         0      3,854       48,524        n/a         n/a    448.5           n/a                   four lanes of L24
+S-E20  engine  sign-off   +64.6     0         +3.1       0         0      3,854       48,524        236.3       n/a    448.5           8,083 um2 of cells    FAIL bench, gatesim, coverage, mutants: records read from the checkout
+S-E21  engine  sign-off   +64.6     0         +3.1       0         0      3,854       48,524        236.3       5.5%   448.5           8,083 um2 of cells    PASS, --record, E38; two survivors in the query-load unit
+S-E22  engine  sign-off   +64.6     0         +3.1       0         0      3,854       48,524        236.3       5.5%   448.5           8,083 um2 of cells    PASS, --record, E38, the grown bench
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -139,7 +152,7 @@ Records
 * ``release.rst``: the release builds and their runs, S-L9, S-E8, S-L10 and S-E9 of
   release 1.0, S-L12, S-E11, S-L13 and S-E12 of release 1.1, and S-L14, S-X1, S-L15,
   S-L16, S-E13, S-X2, S-L17, S-E14, S-X3 and S-X4 of release 1.2, S-L18 to S-L21,
-  S-E15 and S-E16 of release 1.3. Release 1.4's release runs are not yet made.
+  S-E15 and S-E16 of release 1.3, and S-L23, S-E18 and S-X7 on release 1.4's commit 3897b9e.
 * ``census_1_0.rst``: where the power and the cells of release 1.0 go, and why.
 * ``recovery_1_1.rst``: runs L15 to L21, E24 to E33, S-L11 and S-E10, which fixed those
   costs at their causes.
@@ -151,9 +164,12 @@ Records
 * ``eco_1_4.rst``: the metal-only runs M1 to M5 of release 1.4 on release 1.3's engine
   (E36), with ``engine_eco_1_4.png`` and ``engine_eco_1_4_zoom.png``, which draw M5's taken
   spares and rerouted nets.
+* ``repairs.rst``: runs E37 and E38, the engine laid out again from RTL with the
+  query-held change and the repairs of thresholds and query loads, and S-L24 and S-E19 to
+  S-E22.
 
-Pictures: ``engine_units.png`` shows the engine of release 1.3 (layout E36, sign-off run
-S-E15) with the lanes of L24, and ``lane_units.png`` the lane of L24 (S-L20,
+Pictures: ``engine_units.png`` shows the engine of this build (layout E38, sign-off run
+S-E22) with the lanes of L24, and ``lane_units.png`` the lane of L24 (S-L20,
 ``runs/release.rst``). ``make pictures`` draws both from the final DEFs, without wires and fill cells, and with the
 tap cells faint. Each cell is coloured by the unit in its instance name. Logic that
 synthesis left without a hierarchical name takes the unit it drives through its signal
