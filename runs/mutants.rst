@@ -418,5 +418,6 @@ S-E22 catches 19. Mutant 102 survives it: the copy made the change at all three 
 where the count of an entry falls, while the draw's mutant changes one of them, for an
 entry that the case's load does not occupy when the candidates are popped. It needs a case
 in which a load waits in the second entry of the load buffer while earlier candidates are
-popped, and then a query on its slot is sent; that case is not yet written
-(``tb/pending``).
+popped, and then a query on its slot is sent. Such a case was drafted, but its runs on the
+RTL and on copies with the change at each place had not ended, so it is not in the bench
+and the mutant stays open (``tb/pending``).
