@@ -21,7 +21,8 @@ three repairs:
   ``0x52524501``).
 * A query takes its working threshold and its sum from one programmed value: a candidate
   that would open a query on a slot whose THRESHOLD write is still settling waits at the
-  intake for up to 18 cycles.
+  intake until 18 cycles after the last THRESHOLD or MARGIN write. Only a fabric reset that
+  cuts a write's response lets a second write fall inside that time and extend it.
 * A query on a slot is refined with exactly the rows taken for that slot before its first
   candidate, and a load for the slot of a query left open ends that query once no
   candidate of it waits, so a sender that ends queries by a change of tag and loads the

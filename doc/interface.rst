@@ -292,9 +292,12 @@ update of the working threshold of a query on s       separate registers. The wr
                                                       A query opened at the edge where the core performs the write
                                                       takes the old value.
 An AHB write of THRESHOLD[s] and a candidate that     After the edge where the core performs the write, the candidate
-would open a query on s before the write's response   waits at the intake until the slot's sum holds the new value (at
-                                                      most 18 ``clk`` cycles), and the query takes the new value. A
-                                                      query takes its working threshold and its sum from one value.
+would open a query on s before the write's response   waits at the intake until 18 ``clk`` cycles after the last
+                                                      THRESHOLD or MARGIN write that the core performs meanwhile,
+                                                      and the query takes the new value. A query takes its working
+                                                      threshold and its sum from one value. A further write falls
+                                                      inside the wait only after a fabric reset has cut the earlier
+                                                      write's response.
 An AHB write of MARGIN, BATCH_LENGTH or               Which candidates see the new value is free. Change these while
 RECORD_BASE while a query is live                     no query is live. After a BATCH_LENGTH write, where the next
                                                       batch boundary falls is free.

@@ -216,11 +216,14 @@ sum THRESHOLD[s] + MARGIN of every slot and the sum of each live query's working
 and MARGIN, refreshing them in turn with one FP32 adder (14 sums, one a cycle). The
 candidate that opens a query is compared with its slot's sum, and the query's working sum
 copies that sum on the same edge, so the programmed threshold applies from the first
-candidate. From the edge where the core performs a write of THRESHOLD[s] until the slot's
-sum holds the new value, a candidate that would open a query on s waits at the intake, so
-the query's working threshold and its sum come from one programmed value. A write of THRESHOLD or MARGIN is acknowledged on the AHB only after every sum
-has been refreshed with the new value (18 core cycles), so every query opened after the
-write's response starts from the new value. Which candidates of a live query see a new
+candidate. From the edge where the core performs a write of THRESHOLD[s] until every sum
+has been refreshed with the last values written, a candidate that would open a query on s
+waits at the intake, so the query's working threshold and its sum come from one programmed
+value. The wait ends 18 core cycles after the last THRESHOLD or MARGIN write that the core
+performs meanwhile. A write of THRESHOLD or MARGIN is acknowledged on the AHB only after
+those 18 cycles, so every query opened after the write's response starts from the new value,
+and the next write is normally performed only after the response. Only a fabric reset that
+cuts a write's response lets a further write fall inside the wait, which it then extends. Which candidates of a live query see a new
 MARGIN is free (interface, "Cases where requests meet").
 A working sum that follows a batch update lags it
 by at most 17 cycles, and until then the larger, older sum applies, which can only reject

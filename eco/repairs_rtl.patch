@@ -403,28 +403,27 @@ diff -ruN a/rtl/engine_threshold_table.sv b/rtl/engine_threshold_table.sv
  
    // Sums of the programmed thresholds and the margin
    output logic [QUERY_SLOTS-1:0][31:0] slot_sum,
-@@ -175,4 +176,24 @@
+@@ -175,4 +176,23 @@
  
    assign settling = settle_count != 5'd0;
  
-+  // Slot whose new threshold is still reaching its sum. A query opened on it waits, so
-+  // that its working threshold and its sum come from one programmed value.
-+  logic       settle_threshold;
-+  logic [3:0] settle_slot;
++  // Slots whose new threshold is still reaching their sums. A query opened on one waits,
++  // so that its working threshold and its sum come from one programmed value. A flag is
++  // kept for each slot because a fabric reset can let a second write in while the first
++  // settles, and only the end of settling shows that every sum holds its last value.
++  logic [QUERY_SLOTS-1:0] threshold_pending;
 +
 +  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      settle_threshold <= 1'b0;
-+      settle_slot <= 4'd0;
-+    end else if (threshold_write || margin_write) begin
-+      settle_threshold <= threshold_write;
-+      settle_slot <= threshold_select;
++    for (int s = 0; s < QUERY_SLOTS; s++) begin
++      if (reset)
++        threshold_pending[s] <= 1'b0;
++      else if (threshold_write && (threshold_select == 4'(s)))
++        threshold_pending[s] <= 1'b1;
++      else if (!settling)
++        threshold_pending[s] <= 1'b0;
 +    end
 +  end
 +
-+  always_comb begin
-+    for (int s = 0; s < QUERY_SLOTS; s++)
-+      slot_settling[s] = settling & settle_threshold & (settle_slot == 4'(s));
-+  end
++  assign slot_settling = threshold_pending & {QUERY_SLOTS{settling}};
 +
  endmodule
