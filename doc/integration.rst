@@ -7,7 +7,7 @@ and registers are given in the specification (doc/specification.rst) and the int
 (doc/interface.rst). This guide gives what you need to place it, connect it, and close
 timing and power around it. Figures name the run that made them (``runs/``).
 
-This guide describes the engine of this build (layout E38) with release 1.3's lane (L24).
+This guide describes the engine of this build (layout E39) with release 1.3's lane (L24).
 The engine is release 1.3's RTL with two patches, synthesized and laid out again. The
 outline, the pins and their order are release 1.3's, so a floorplan built for 1.3 takes
 this engine as it is, but the placement, the clock tree, the scan chains and every layer
@@ -70,14 +70,14 @@ budget counts from that mean arrival, and the engine's tree balances its registe
 the lanes' clock pins plus the lanes' own insertion delay. Your registers that drive or
 take the engine's ports must therefore be clocked at the engine's clock pin plus the
 engine's mean arrival, at each corner, as the engine's own tree balances to its lanes.
-The budget table of this build (E38) gives these mean arrivals, counted from the engine's
+The budget table of this build (E39) gives these mean arrivals, counted from the engine's
 clock pins:
 
 ==========  ==========  ============  ==========
 Clock       Slow        Typical       Fast
 ==========  ==========  ============  ==========
-``clk``     448.5 ps    322.5 ps      250.7 ps
-``hclk``    217.2 ps    158.4 ps      124.4 ps
+``clk``     411.2 ps    291.5 ps      224.4 ps
+``hclk``    240.2 ps    174.2 ps      136.1 ps
 ==========  ==========  ============  ==========
 
 Your side of each path must fit in the rest of the period:
@@ -126,7 +126,7 @@ Scan and test mode
 Full scan over 44 chains, each in one clock domain. Chains 0 to 31 run through 190
 spine flops and then through the lanes (eight a lane, lane n on ``scan_in[8n+7:8n]``),
 chains 32 to 42 through the spine on ``clk``, and chain 43 through the spine's ``hclk``
-domain. The longest chain holds 683 flops (run E38). The spare flops are on the chains of
+domain. The longest chain holds 683 flops (run E39). The spare flops are on the chains of
 their domain, two on ``hclk`` and the rest on ``clk``, so a change that takes one keeps the
 chain order. Hold ``test_mode`` high and ``scan_en`` high
 to shift. ``test_mode`` bypasses the core reset synchronizer and opens every clock gate.
@@ -230,19 +230,19 @@ Known weaknesses and open items
 
 Open items, as ``tb/pending`` lists them:
 
-* Placed cells: 135,276 in the assembled engine (E38 and four lanes of L24) against the
-  specification's about 112,000, of which 1,889 are spare cells. Synthesis and scan
-  stitching give 111,162; repair cells (10,022, of which 4,170 in the engine), hold cells
-  (6,066), port buffers (4,570) and clock cells (1,567) add the rest.
-* Hold cells on the south-edge inputs: 2,263 for 1,234 inputs, 4.7% of the engine's
+* Placed cells: 134,432 in the assembled engine (E39 and four lanes of L24) against the
+  specification's about 112,000, of which 1,887 are spare cells. Synthesis and scan
+  stitching give 111,142; repair cells (9,638, of which 3,786 in the engine), hold cells
+  (5,551), port buffers (4,569) and clock cells (1,645) add the rest.
+* Hold cells on the south-edge inputs: 2,104 for 1,280 inputs, 4.4% of the engine's
   cells. They pay for 5% on-chip variation over the engine's mean clock arrival of
-  448.5 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``). With 1,251
-  more on scan paths, the engine's hold cells are 7.9% of its cells.
+  411.2 ps at the slow corner (review row R2-6, ``runs/recovery_1_1.rst``). With 871
+  more on scan paths, the engine's hold cells are 7.0% of its cells.
 * Mutants: in the draws of release 1.3, 11 mutants survive the engine bench. Eight are
   caught by unit benches with bad copies of the same change, and three have no test,
   because the interface leaves the values that they change undefined or the gate is
-  redundant. In S-E22's draw, mutant 102 in the query-load unit's order count also
-  survives, with no case yet (``runs/mutants.rst``).
+  redundant. In the draw of S-E22 and S-E24, mutant 102 in the query-load unit's order
+  count also survives, with no case yet (``runs/mutants.rst``).
 
 Known weaknesses:
 

@@ -399,6 +399,8 @@ S-E21        28 of 30, 18 of 20  12 and 90 (``lane_beat_control.sv``), 19 and 10
                                  (``engine_query_load.sv:62``, the count of waiting
                                  candidates taken before each load)
 S-E22        29 of 30, 18 of 20  12 and 90, 102
+S-E23        29 of 30, 18 of 20  12 and 90, 102 (E39, the threshold table's change and its case)
+S-E24        29 of 30, 18 of 20  12 and 90, 102
 ===========  ==================  =========================================================
 
 Mutants 12 and 90 are those of release 1.3's engine draw, whose fates stand above. Mutant 19

@@ -136,6 +136,12 @@ E38    engine  flat       +21.4     0         +3.1       0         0      3,854 
 S-E20  engine  sign-off   +64.6     0         +3.1       0         0      3,854       48,524        236.3       n/a    448.5           8,083 um2 of cells    FAIL bench, gatesim, coverage, mutants: records read from the checkout
 S-E21  engine  sign-off   +64.6     0         +3.1       0         0      3,854       48,524        236.3       5.5%   448.5           8,083 um2 of cells    PASS, --record, E38; two survivors in the query-load unit
 S-E22  engine  sign-off   +64.6     0         +3.1       0         0      3,854       48,524        236.3       5.5%   448.5           8,083 um2 of cells    PASS, --record, E38, the grown bench
+E39    engine  route      +49.4     0         +3.1       0         0      3,339       47,680        n/a         n/a    411.2           n/a                   threshold hold kept for every written slot
+E39    engine  flat       +21.4     0         +3.1       0         0      3,339       47,680        n/a         n/a    411.2           n/a                   four lanes of L24
+S-L25  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, L24, figures compared with S-L24
+S-E23  engine  sign-off   +50.0     0         +3.0       0         0      3,339       47,680        n/a         n/a    411.2           8,061 um2 of cells    FAIL rebuilt, levels: E38's hand-off files, no lane run
+S-L26  lane    sign-off   +24.5     0         +2.9       0         0      553         21,688        53.5        11.2%  226.7           3,194 um2 of cells    PASS, L24, figures compared with S-L24
+S-E24  engine  sign-off   +50.0     0         +3.0       0         0      3,339       47,680        236.8       6.1%   411.2           8,061 um2 of cells    PASS, --record, E39
 =====  ======  =========  ========  ========  =========  ========  =====  ==========  ============  ==========  =====  ==============  ====================  =============================================
 
 Records
@@ -167,9 +173,11 @@ Records
 * ``repairs.rst``: runs E37 and E38, the engine laid out again from RTL with the
   query-held change and the repairs of thresholds and query loads, and S-L24 and S-E19 to
   S-E22.
+* ``threshold_hold.rst``: run E39, the engine laid out again after the threshold hold was
+  kept for every written slot, and S-L25, S-L26, S-E23 and S-E24.
 
-Pictures: ``engine_units.png`` shows the engine of this build (layout E38, sign-off run
-S-E22) with the lanes of L24, and ``lane_units.png`` the lane of L24 (S-L20,
+Pictures: ``engine_units.png`` shows the engine of this build (layout E39, sign-off run
+S-E24) with the lanes of L24, and ``lane_units.png`` the lane of L24 (S-L20,
 ``runs/release.rst``). ``make pictures`` draws both from the final DEFs, without wires and fill cells, and with the
 tap cells faint. Each cell is coloured by the unit in its instance name. Logic that
 synthesis left without a hierarchical name takes the unit it drives through its signal

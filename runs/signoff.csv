@@ -2,19 +2,19 @@ name,figure,value
 engine,bench_ahb_max_wait_cycles,16
 engine,bench_load_lost_cycles,149
 engine,bench_refine_msps,848
-engine,cell_area_um2,8083.18
+engine,cell_area_um2,8060.49
 engine,core_area_um2,106429
 engine,die_area_um2,106622
-engine,excepted_endpoints,2336
+engine,excepted_endpoints,2364
 engine,exceptions,17
-engine,hold_slack_ns,0.003088
+engine,hold_slack_ns,0.003038
 engine,max_delays_ns,10.943
 engine,period_ns,0.943
-engine,power_mw,236.313
-engine,setup_slack_ns,0.064647
-engine,synth_cells,37775
-engine,timed_endpoints,60527
-engine,wire_length_um,700815
+engine,power_mw,236.813
+engine,setup_slack_ns,0.050031
+engine,synth_cells,37449
+engine,timed_endpoints,60555
+engine,wire_length_um,702610
 engine_eco,bench_ahb_max_wait_cycles,16
 engine_eco,bench_load_lost_cycles,149
 engine_eco,bench_refine_msps,848
